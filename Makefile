@@ -1,0 +1,90 @@
+# Bettong-FEC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+DESIGN := bettong_fec
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR ?= build/flow
+STAMP_DIR := $(FLOW_DIR)/stamps
+LOG_DIR := $(FLOW_DIR)/logs
+REPORT_DIR := $(FLOW_DIR)/reports
+
+export THREADS PLATFORM_DIR FLOW_DIR
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+# Sources
+RTL_FILES := rtl/fec_pkg.sv $(filter-out rtl/fec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+export RTL_FILES
+
+# Content stamps
+# $(call stage_stamp,NAME,FILES,SETTINGS) defines $(STAMP_DIR)/NAME.hash.
+# The stamp is rewritten only when the hash of FILES and SETTINGS changes, so
+# a stage that depends on it reruns on a change of content and not of date.
+define stage_stamp
+$(STAMP_DIR)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FORCE:
+
+# Synthesis
+SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
+SYNTH_SETTINGS := platform=$(PLATFORM_DIR) yosys=$(shell $(YOSYS) -V 2>/dev/null)
+
+$(eval $(call stage_stamp,synth,flow/synth.tcl $(RTL_FILES),$(SYNTH_SETTINGS)))
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.hash
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "synth: $(words $(RTL_FILES)) RTL files"
+	$(YOSYS) -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, power grid and placement
+include flow/pnr.mk
+
+PLACED_ODB ?= $(FLOW_DIR)/4_place.odb
+
+# Placed database checks
+check: $(PLACED_ODB)
+	@mkdir -p $(LOG_DIR)
+	CHECK_DB=$(PLACED_ODB) $(OPENROAD_RUN) -log $(LOG_DIR)/check_design.log flow/check_design.tcl
+
+# Run the check on the placed database with one fault put in, and fail unless
+# the check that should catch that fault reports it
+CHECK_FAULTS := macro_moved:macros/legal pin_side:pins/sides
+
+check-fault: $(PLACED_ODB)
+	@mkdir -p $(LOG_DIR)
+	@for pair in $(CHECK_FAULTS); do \
+	    fault=$${pair%%:*}; item=$${pair#*:}; \
+	    log=$(LOG_DIR)/check_fault_$$fault.log; \
+	    echo "check-fault: $$fault, expecting $$item to fail"; \
+	    if CHECK_DB=$(PLACED_ODB) CHECK_FAULT=$$fault $(OPENROAD_RUN) -log $$log flow/check_design.tcl >/dev/null 2>&1; then \
+	        echo "check-fault: the check passed with $$fault"; exit 1; \
+	    fi; \
+	    grep "^FAIL $$item:" $$log || { echo "check-fault: $$item did not report $$fault"; exit 1; }; \
+	done
+
+# Sign-off on the placed design
+early: $(PLACED_ODB)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_ODB)
+
+ci: check check-fault early
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+.PHONY: synth check check-fault early ci clean

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second review of the plan later added
+four cases (R1 to R4). Each finding below names the failing case, its
+severity, the change that followed and the test or run that shows the change
+works. Test names are runs of the top-level testbench (``+test=NAME``), and
+run names are records in ``runs/``. A finding whose test has not been run yet
+says so in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The verdict is final only after the last parity position, so a
+       codeword with 20 errors would leave with miscorrected bytes under an
+       uncorrectable flag. A second read pass in the corrector takes 248
+       cycles against 199 of arrival.
+     - serious
+     - The corrector writes an ordered error list and a verdict without
+       reading the slot. A separate apply pass in ``lane_out`` reads the slot
+       and applies the list or passes the codeword unchanged.
+     - ``uncorrectable``, ``workload`` (17 to 20 errors)
+   * - 2
+     - With offsets counted in the older word, a delimiter that exactly fills
+       one word is found only after the header word arrives, and the header
+       latency reaches 16.2 to 17.4 cycles.
+     - serious
+     - Offsets are the 32 end positions in the newest word, in the search and
+       the aligner. FIFO entries are written straight from the pins.
+     - ``delimiters`` (all 32 positions), latency asserted on every header
+   * - 3
+     - A lane reset alone moves the FIFO write pointer several Gray bits at
+       once, and the core side replays stale words.
+     - serious
+     - The rx reset also holds the lane's read side through its own
+       ``reset_sync``. The write pointer clears only once the read side is in
+       reset, and the read pointer is loaded from the synchronized write
+       pointer on release. Synchronizer flops have no reset.
+     - ``lane_reset``, ``core_reset``
+   * - 4
+     - A descriptor is not bound to its burst. A silent ONU makes the lane
+       decode the next burst with the wrong seed and length, and a long idle
+       window locks on noise.
+     - serious
+     - The descriptor carries the expected ONU-ID and start. The lane hunts
+       only within the tolerance around the start and retires the descriptor
+       as missed when the window closes.
+     - ``windows``
+   * - 5
+     - One ready for all lanes lets one lane in reset block the descriptor
+       link for the others.
+     - serious
+     - ``desc_ready[3:0]``, one registered bit per lane. A lane in reset or
+       disabled retires its descriptors at once as missed.
+     - ``windows``, ``lane_reset``
+   * - 6
+     - A core reset cuts framed transfers: bus frames lose beats and a cut
+       configuration packet is parsed from its middle.
+     - serious
+     - ``bus_stage`` has no reset. Configuration packets carry first and last
+       flags, and the parser drops words until a first word.
+     - ``core_reset``
+   * - 7
+     - A registered ready is still high at the first edge after the reset
+       falls, so a descriptor is acknowledged and then cleared.
+     - minor
+     - Each ready is gated by the synchronized reset, so no transfer completes
+       in a cycle in which the core is in reset.
+     - ``core_reset``
+   * - 8
+     - All 16 macros side by side with their channels take about 200 um of a
+       220 um die.
+     - serious
+     - Each lane's two facing pairs are stacked in a group about 26 um wide
+       and 58 um tall.
+     - Floorplan run (``runs/``)
+   * - 9
+     - The die in the plan's first outline would be well above 50% when
+       routed.
+     - serious
+     - The outline is sized from the scan-swapped netlist plus taps and 10%
+       growth, and fixed at RTL freeze.
+     - Floorplan run (``runs/``), placed utilization
+   * - 10
+     - The SRAMs obstruct M1 to M4, so M4 is not free for the bus over them.
+     - minor
+     - The bus uses M6 over the macros and M4 and M6 elsewhere.
+     - Routing run, not yet made
+   * - 11
+     - A full codeword followed closely by a short last codeword leaves the
+       second locator waiting for a busy corrector, which stalls the solver.
+     - minor
+     - A two-entry locator buffer per lane.
+     - ``short_codewords``, ``overload``
+   * - 12
+     - The full-buffer fallback was contradictory: delivered uncorrected and
+       lost.
+     - minor
+     - A full syndrome queue means delivery uncorrected in order (status 3).
+       Full slots mean the codeword is dropped, counted and marked.
+     - ``overload``
+   * - R1
+     - A descriptor stalled by a full lane queue was stamped at acceptance, so
+       its window came late and a good burst was counted as missed.
+     - serious
+     - The descriptor is stamped with the lane's word count in the first cycle
+       that it is offered, and ``desc_start`` counts from there.
+     - ``windows`` (fifth descriptor offered to a full queue)
+   * - R2
+     - An asynchronously asserted lane or core reset drives synchronous
+       resets of running ``core_clk`` logic and the ready outputs untimed, so
+       part of a burst's state can take its reset value and part not.
+     - serious
+     - Every reset passes through ``reset_sync`` and one more register, so
+       assertion and release are both synchronous and timed. The readies are
+       gated by that synchronous reset. The FIFO write pointer waits for the
+       read side's reset.
+     - ``lane_reset``, ``core_reset``, timing of the reset paths in the
+       placement run
+   * - R3
+     - The plan did not say whether the header belongs to the first codeword.
+       Under one reading every codeword boundary is four bytes late.
+     - serious
+     - The header is the first four bytes of codeword 0. It counts in the
+       codeword's length and syndromes, and is delivered corrected as the
+       first four bytes of the burst's data.
+     - Every run, because the model encodes the header into codeword 0
+   * - R4
+     - The burst's fate after a header HEC failure was undefined.
+     - serious
+     - A HEC failure is reported and counted only. The burst is decoded with
+       its descriptor's seed and lengths.
+     - ``delimiters`` (HEC failure)

@@ -1,0 +1,295 @@
+Bettong-FEC specification
+=========================
+
+Bettong-FEC is the upstream FEC decoder for four XGS-PON ports. Each lane takes
+32-bit words from a burst-mode SerDes, finds the burst delimiter at any bit
+offset, aligns and descrambles the burst, reports its header early and
+corrects its RS(248,216) codewords. One key-equation solver serves the four
+lanes. The block also carries the neighbouring quad's 256-bit downstream bus
+from its west edge to its east edge through one register stage. It is built
+in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as one flat level
+named ``bettong_fec`` with 16 two-port SRAM macros.
+
+The ports and registers are specified in the interface specification, and the
+internal interfaces in the microarchitecture document. This document gives
+the plan: units, clocks, budgets, floorplan, power and clock structure.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``core_clk``
+     - 1.0 GHz at SS, setup uncertainty 30 ps, hold 5 ps (10 ps after the ECO)
+   * - ``rx<n>_clk``
+     - 311.04 MHz, asynchronous, setup uncertainty 100 ps
+   * - Scan shift
+     - 100 MHz on every clock
+   * - Line rate per lane
+     - 9.95328 Gb/s with no codeword lost
+   * - Header latency
+     - 16 ``core_clk`` cycles from the word holding the header's last bit
+   * - Maximum transition
+     - 120 ps (90 ps after the ECO)
+   * - Port budgets
+     - SerDes 1.45 ns from the ``rx<n>_clk`` pin, descriptors 550 ps,
+       corrected data and header 400 ps, configuration and bus 500 ps
+   * - Outline
+     - 2:1 rectangle, long side east-west, 50% utilization when routed
+   * - Layers
+     - M1 to M7 for signals
+   * - Threshold voltage
+     - LVT, with SLVT at most 25% of cells
+   * - Static IR drop
+     - 2% per rail, 0.5 mW per SRAM macro
+   * - Hold buffers
+     - Under 10% of cell area
+
+Data flow
+---------
+
+Everything after each lane's clock-crossing FIFO runs on ``core_clk``. A lane
+delivers 32 bits at 311.04 MHz, 1.244 bytes per core cycle. The lane datapath
+after the FIFO takes one SerDes word every second core cycle, two bytes per
+cycle, which leaves 61% margin and halves the delimiter correlator and the
+syndrome update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Per
+     - Function
+   * - ``rx_fifo``
+     - lane
+     - Eight-entry asynchronous FIFO written from the ``rx<n>_data`` pins on
+       every ``rx<n>_clk`` edge, Gray pointers through ``sync_2ff``
+   * - ``delim_search``
+     - lane
+     - Hamming distance of the programmable delimiter against the 32 windows
+       that end in the newest word, 16 per cycle
+   * - ``burst_ctrl``
+     - lane
+     - Descriptor windows, hunt, codeword and byte counting
+   * - ``burst_align``, ``descrambler``
+     - lane
+     - 32-bit alignment by end position and x^58 + x^39 + 1 descrambling,
+       32 bits a step
+   * - ``hdr_check``
+     - lane
+     - HEC and ONU-ID check of the uncorrected header, header events north
+   * - ``rs_syndrome``
+     - lane
+     - 32 syndromes, two bytes a cycle, two-entry queue toward the solver
+   * - ``slot_buffer``
+     - lane
+     - Eight 256-byte slots in four ``sram_64x64_2p`` wrappers, record queue
+   * - ``kes_solver``
+     - shared
+     - Reformulated inversionless Berlekamp-Massey with 49 ``kes_pe``, one
+       iteration a cycle, round-robin over the lanes
+   * - ``chien_forney``
+     - lane
+     - Two-entry locator buffer, Chien search and Forney values at W
+       positions a cycle, ordered error list and verdict
+   * - ``lane_out``
+     - lane
+     - Apply pass: reads the slot, corrects, drops parity, frames the output
+   * - ``desc_queue``
+     - shared
+     - Four descriptors per lane, stamped at first offer
+   * - ``cfg_unit``
+     - shared
+     - Configuration packets, lane registers, counters
+   * - ``bus_stage``
+     - shared
+     - One register stage for the pass-through bus, no reset
+
+The corrector and the apply pass are separate because the verdict is final
+only after the last parity position. A single pass would send miscorrected
+bytes ahead of an uncorrectable flag, and a second read pass in the corrector
+would take 248 cycles per codeword against 199 of arrival.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+A full codeword is 248 bytes, 62 SerDes words or 199.3 core cycles. The four
+lanes offer the solver one codeword per 49.8 cycles on average. The solver
+takes one per 36 cycles (load, 32 iterations, unload), a load of 72%. The
+bursts assumed carry at least 40 bytes of codeword, and consecutive bursts on
+one lane are at least 160 bytes apart from the end of one to the start of the
+next codeword. Four lanes of minimum bursts offer one codeword per 40.2
+cycles, so the solver keeps up.
+
+At W = 2 the Chien and Forney pass takes 124 cycles for a full codeword, and
+the apply pass 62 cycles at four bytes a cycle. A slot is held for its arrival
+(199 cycles), the wait for the solver (at most 4 x 36), the solve (36), the
+Chien and Forney pass (124) and the apply pass (62), about 570 cycles or 2.9
+codeword times, so eight slots per lane cover full and short bursts. A
+codeword that finds its syndrome queue full keeps its slot and is delivered
+uncorrected in order. A codeword that finds all eight slots full is dropped,
+counted and marked in the output. No condition stops a lane.
+
+Header latency
+~~~~~~~~~~~~~~
+
+The header must reach the ``hdr<n>`` pins within 16 core cycles of the
+``rx<n>_clk`` edge that writes the word holding its last bit into the FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Pointer synchronization and metastability
+     - 3
+   * - FIFO read
+     - 1
+   * - Half-rate phase wait
+     - 1
+   * - Delimiter search
+     - 2
+   * - Alignment and descrambling
+     - 1
+   * - HEC and ONU-ID check
+     - 1
+   * - Pipeline stage toward the north edge
+     - 1
+   * - Output register
+     - 1
+   * - Total, planned
+     - 11
+
+The delimiter search runs on the word before the header word, so its two
+cycles overlap the wait for the header word in every case, including a
+delimiter that exactly fills a word. The planned total leaves 5 cycles in hand.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (``func``)
+     - Period (``shift``)
+     - Uncertainty, setup and hold
+   * - ``core_clk``
+     - 1.000 ns
+     - 10 ns
+     - 30 ps and 5 ps
+   * - ``rx0_clk`` to ``rx3_clk``
+     - 3.215 ns
+     - 10 ns
+     - 100 ps and 5 ps
+
+The clock names equal the port names. The rx clocks are asynchronous to
+``core_clk`` and to each other. In mode ``shift`` ``scan_en`` and
+``test_mode`` are 1, and every clock runs at 100 MHz from its own port. There
+is no capture mode in the sign-off set.
+
+Each domain has an active-low asynchronous reset port. Each passes through a
+``reset_sync`` in its domain (asynchronous assertion, synchronous release) and
+then one ordinary register, so the logic sees both edges of the reset on clock
+edges and static timing checks them. All other flops have a synchronous reset
+or none, because no ASAP7 scan flop has an asynchronous one. The ready outputs
+are gated by the synchronous reset. The rx domain's reset is also brought into
+``core_clk`` through its own ``reset_sync`` and holds the lane's FIFO read
+side and burst control. The lane's back end keeps running, so complete
+codewords still drain during a lane reset.
+
+Clock gates are instantiated through the ``clock_gate`` wrapper for the
+syndrome accumulators, the solver's processing elements, the corrector's
+locator registers, the bus stage's data and the configuration registers. The
+wrapper's test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with its long side east-west, sized so that the
+routed design lands at 50% utilization, counted as the standard cells (taps
+included, fill and decap excluded) and the macros over the core. The outline
+is computed from the scan-swapped netlist plus taps and about 10% for the
+clock tree and hold buffers.
+
+The floorplan follows the data flow from south to north. Lanes 0 and 1 occupy
+the two western columns and lanes 2 and 3 the two eastern ones, in pin order.
+Each lane column holds its input stage, delimiter search, aligner, header
+check and syndrome unit in its southern third, its four SRAMs in the middle
+third, and its corrector and output stage in the northern third. The solver
+is in the centre column between lanes 1 and 2, with its syndrome inputs on
+its south side and its locator outputs on its north side. The descriptor
+queue and configuration unit are at the north end of the centre column under
+their pins.
+
+The SRAM macros (8.36 x 28 um) have all pins on their west edge on M4 and
+obstruct M1 to M4. Each lane's four macros stand in two facing pairs, one of
+each pair mirrored, with their pin edges toward a channel of about 9 um that
+holds the wrappers' registers and the SRAM inputs' hold buffers. The two pairs
+are stacked, so each lane's SRAM group is about 26 um wide and 58 um tall.
+Macros are placed by script from queries, on the placement grid, with halos
+and soft blockages at the channel mouths.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - South
+     - ``rx<n>_*`` under lane n, ``core_clk`` and ``core_rst_n`` in the
+       centre, test pins
+   * - North
+     - ``out<n>_*`` and ``hdr<n>_*`` over lane n, ``desc_*`` and ``cfg_*``
+       in the centre
+   * - West
+     - ``bus_in_*`` in the middle
+   * - East
+     - ``bus_out_*`` in the middle
+
+The bus crosses the die on M6 over the macros, which leaves M5 and M7 free for
+north-south traffic there, and uses M4 and M6 elsewhere. Its register stage is
+placed near the centre.
+
+Power
+-----
+
+The grid has rails on M1 and M2, a mesh on M5 and M6 with a macro grid that
+joins the SRAMs' M4 supply pins, and straps on M7 to M9. The M9 straps are the
+block's supply pins, where the chip's grid lands. The static drop must stay
+within 2% of the supply per rail with 0.5 mW per SRAM. In the chip the limit
+is shared between the levels, because their drops add.
+
+Clock trees
+-----------
+
+``core_clk`` has one tree from the south centre. The SRAMs' clock pins are
+hung on the register tree, so that the macros and the flops around them are
+balanced together. Each ``rx<n>_clk`` has a small local tree under its lane's
+pins, which reaches only the FIFO's write side.
+
+Implementation
+--------------
+
+The flow is the project's own Yosys and OpenROAD Tcl, one script per stage
+with a checkpoint, driven by make. Flops and clock buffers are LVT, and logic
+is LVT with SLVT allowed in repair up to 25% of cells. Flops are swapped to
+SDFH scan flops before placement and stitched by location into 16 chains: 12
+on ``core_clk`` and one per rx domain, none crossing a domain or ending on a
+synchronizer's first stage. The late ECO (10 ps hold uncertainty, 90 ps
+transition) is prepared in the base flow: hold is repaired with margin at the
+fast corner, most transitions are kept well under 120 ps, and placement leaves
+room near flops for hold buffers.
+
+Sizing
+------
+
+The correction width W, the positions per cycle of the Chien and Forney pass,
+is the sizing parameter. It may be set from 2 to 4 after the first synthesis
+to come nearest 53,000 cells. If the design is above 53,000 cells at W = 2, W
+stays at 2 and the planned size is corrected here with the per-unit figures.

@@ -1,0 +1,42 @@
+# Bettong-FEC sign-off configuration
+
+include = "signoff/bettong_fec.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bettong_fec.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bettong_fec.shift.sdc"]
+
+# The kit's fakeregfile model has other ports, so the project's own is used
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_fifo.write_gray*", "u_lane*.u_fifo.read_in_reset*"]
+reason = "FIFO write pointer in Gray code and the read side's reset state, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx*_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, asserted asynchronously and released through reset_sync"
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"

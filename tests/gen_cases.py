@@ -1,0 +1,857 @@
+#!/usr/bin/env python3
+# Bettong-FEC testbench case generator
+
+import argparse
+import copy
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+import model  # noqa: E402
+from model.lane import COUNTERS, LaneConfig, LaneReset  # noqa: E402
+
+GENERATOR = "tests/gen_cases.py"
+LANES = 4
+FULL = 248
+GUARD_BITS = 160 * 8 - 64 - 32
+START_WORD = 96
+MASKS = {0x00: 0x3, 0x01: 0xFFFFFFFF, 0x02: 0xF, 0x03: 0xFF}
+OTHER_DELIMITER = 0x2D7A1E93
+
+RUNS = ("workload", "short_codewords", "uncorrectable", "windows", "delimiters",
+        "bypass", "lane_reset", "core_reset", "overload", "config")
+
+
+def command(opcode, lane, address, junk=0):
+    return (opcode << 30) | (lane << 28) | ((junk & 0xFFFFF) << 8) | (address & 0xFF)
+
+
+def control_value(config):
+    return int(bool(config.enable)) | int(bool(config.bypass)) << 1
+
+
+class LanePlan:
+    """One lane's line, descriptors, register changes and resets."""
+
+    def __init__(self, case, lane, config, idle="random"):
+        self.case = case
+        self.lane = lane
+        self.config = config
+        self.line = model.LineBuilder(idle=idle, rng=case.rng)
+        self.line.add_idle_words(START_WORD + 12 * lane)
+        self.descriptors = []
+        self.changes = []
+        self.resets = []
+        self.retire_words = []
+        self.stops = []
+
+    @property
+    def word(self):
+        return self.line.word_count
+
+    # Lane words against the common time base, which a stopped clock shifts
+    def global_word(self, word):
+        return word + sum(length for first, length in self.stops if word > first)
+
+    def local_word(self, word):
+        for first, length in self.stops:
+            if word > first + length:
+                word -= length
+            elif word > first:
+                word = first + 1
+        return word
+
+    def reserve(self, wanted, earliest, latest, width):
+        found = self.case.reserve(self.global_word(wanted), self.global_word(earliest),
+                                  self.global_word(latest), width)
+        return self.local_word(found)
+
+    def idle_words(self, count):
+        self.line.add_idle_words(count)
+
+    def burst(self, onu_id=None, codewords=1, last_length=FULL, errors=None, gap=GUARD_BITS,
+              end_position=None, header=None, delimiter=None, seed=None, ind=None):
+        rng = self.case.rng
+        onu_id = rng.randrange(1024) if onu_id is None else onu_id
+        seed = rng.getrandbits(58) if seed is None else seed
+        ind = rng.randrange(512) if ind is None else ind
+        delimiter = self.config.pattern if delimiter is None else delimiter
+        burst = model.build_burst(onu_id, codewords, last_length, seed=seed, ind=ind, header=header,
+                                  errors=errors, delimiter=delimiter, rng=rng)
+        placement = self.line.add_burst(burst, end_position=end_position, gap=gap)
+        return placement
+
+    def offer(self, placement, lead=None, lo=None, tolerance=None, target_shift=0, copies=1, **overrides):
+        """Descriptor for placement, offered lead words before its delimiter."""
+        rng = self.case.rng
+        tolerance = self.config.tolerance if tolerance is None else tolerance
+        delimiter_word = placement.delimiter_word
+        lead = rng.randrange(24, 160) if lead is None else lead
+        earliest = max(START_WORD - 16, self.queue_room())
+        if lo is not None:
+            earliest = max(earliest, lo)
+        latest = delimiter_word - target_shift - tolerance - 6
+        wanted = min(max(delimiter_word - lead, earliest), latest)
+        offer_word = self.reserve(wanted, earliest, latest, self.case.link_width)
+        start = delimiter_word - target_shift - offer_word + 1
+        descriptor = model.Descriptor(offer_word, overrides.get("onu_id", placement.burst.onu_id), start,
+                                      overrides.get("codewords", len(placement.burst.lengths)),
+                                      overrides.get("last_length", placement.burst.lengths[-1]),
+                                      overrides.get("seed", placement.burst.seed))
+        self.add_descriptor(descriptor, offer_word, copies, delimiter_word)
+        return descriptor
+
+    def offer_silent(self, target_word, lead=40, tolerance=None):
+        """Descriptor whose window holds no burst."""
+        tolerance = self.config.tolerance if tolerance is None else tolerance
+        earliest = max(START_WORD - 16, self.queue_room())
+        latest = target_word - tolerance - 6
+        offer_word = self.reserve(target_word - lead, earliest, latest, 2)
+        onu_id = self.case.rng.randrange(1024)
+        descriptor = model.Descriptor(offer_word, onu_id, target_word - offer_word + 1, 1, 40,
+                                      self.case.rng.getrandbits(58))
+        self.add_descriptor(descriptor, offer_word, 1, target_word + tolerance)
+        return descriptor
+
+    def add_descriptor(self, descriptor, trigger, copies, retire_word):
+        if self.descriptors and descriptor.offer_word < self.descriptors[-1]["descriptor"].offer_word:
+            raise RuntimeError(f"{self.case.name} lane {self.lane}: descriptors offered out of queue order")
+        self.descriptors.append(dict(descriptor=descriptor, trigger=trigger, copies=copies))
+        self.retire_words.append(retire_word)
+
+    def queue_room(self):
+        """First word at which the lane queue has room for one more descriptor, after the lane's last offer."""
+        last_offer = max((item["descriptor"].offer_word + 1 for item in self.descriptors), default=0)
+        if len(self.retire_words) < 4:
+            return last_offer
+        return max(last_offer, self.retire_words[-4] + 4)
+
+    def change(self, word, **fields):
+        self.changes.append((word, fields))
+
+
+class Case:
+    """One run: four lanes, the descriptor link, configuration and resets."""
+
+    def __init__(self, name, seed, configs, idle="random"):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.link = set()
+        self.lanes = [LanePlan(self, n, configs[n], idle) for n in range(LANES)]
+        self.cfg = []
+        self.responses = []
+        self.resets = []
+        self.counter_modes = {}
+        self.overload = False
+        self.figures = False
+        self.drain = 0
+        self.core_reset = None
+        self.registers = {}
+        self.link_width = 3
+
+    # Descriptor link schedule
+    def reserve(self, wanted, earliest, latest, width):
+        for distance in range(0, 4000):
+            for word in (wanted + distance, wanted - distance):
+                if earliest <= word <= latest and not any(w in self.link for w in range(word, word + width)):
+                    self.link.update(range(word, word + width))
+                    return word
+        raise RuntimeError(f"{self.name}: no free descriptor slot near word {wanted}")
+
+    def block_link(self, first, last):
+        self.link.update(range(first, last + 1))
+
+    # Configuration records
+    def send(self, first, last, data, lane=0, trigger=0):
+        self.cfg.append((0, lane, trigger, first, last, data))
+
+    def hold_ready(self, cycles, lane=0, trigger=0):
+        self.cfg.append((1, lane, trigger, 0, 0, cycles))
+
+    def barrier(self, lane=0, trigger=0):
+        self.cfg.append((2, lane, trigger, 0, 0, len(self.responses)))
+
+    def pause(self, cycles, lane=0, trigger=0):
+        self.cfg.append((3, lane, trigger, 0, 0, cycles))
+
+    def write(self, lane, address, value, trigger_lane=0, trigger=0, readback=None, junk=0):
+        cmd = command(1, lane, address, junk)
+        self.send(1, 0, cmd, trigger_lane, trigger)
+        self.send(0, 1, value & 0xFFFFFFFF, trigger_lane, trigger)
+        if readback is None:
+            readback = value & MASKS.get(address, 0)
+        if address in MASKS:
+            self.registers[(lane, address)] = readback
+        self.responses.append((0, 1, 0, cmd))
+        self.responses.append((0 if readback is not False else 1, 0, 1, readback or 0))
+
+    def read(self, lane, address, value="current", trigger_lane=0, trigger=0, junk=0):
+        if value == "current":
+            value = self.registers.get((lane, address), 0)
+        cmd = command(2, lane, address, junk)
+        self.send(1, 1, cmd, trigger_lane, trigger)
+        self.responses.append((0, 1, 0, cmd))
+        self.responses.append((0 if value is not None else 1, 0, 1, value or 0))
+
+    def configure(self, lane, config, trigger_lane=0, trigger=0):
+        self.write(lane, 0x01, config.pattern, trigger_lane, trigger)
+        self.write(lane, 0x02, config.threshold, trigger_lane, trigger)
+        self.write(lane, 0x03, config.tolerance, trigger_lane, trigger)
+        self.write(lane, 0x00, control_value(config), trigger_lane, trigger)
+
+    def startup(self):
+        for plan in self.lanes:
+            self.configure(plan.lane, plan.config)
+        self.barrier()
+
+
+def model_lane(plan, words, descriptors, config, changes, resets, base, pending=False):
+    """Run the lane model on words[base:], with word indices shifted back to the file."""
+    shifted = [model.Descriptor(d.offer_word - base, d.onu_id, d.start, d.codewords, d.last_length, d.seed)
+               for d in descriptors]
+    result = model.run_lane(config, words[base:], shifted,
+                            [LaneReset(r.first_word - base, r.end_word - base) for r in resets],
+                            [(w - base, f) for w, f in changes])
+    if result.pending and not pending:
+        raise RuntimeError(f"lane {plan.lane}: descriptors {result.pending} still pending at the end")
+    for burst in result.bursts:
+        for decoded in burst.decoded:
+            if decoded is not None and not decoded.exact:
+                raise RuntimeError(f"lane {plan.lane}: a codeword decodes inexactly, change the seed")
+    return result
+
+
+def output_records(result, phase):
+    """exp_out records: phase, framing, status, corrected bytes, data, raw data."""
+    fixes = []
+    for burst in result.bursts:
+        for decoded in burst.decoded:
+            fixes.append(len(decoded.errors) if decoded is not None and decoded.status == 1 else 0)
+    records = []
+    index = 0
+    for word, raw in zip(result.words, result.raw_words):
+        fixed = 0
+        if word.eoc and word.bytes > 0:
+            fixed = fixes[index]
+            index += 1
+        records.append(f"{phase:x}_{int(word.sob)}_{int(word.eob)}_{int(word.eoc)}_{word.bytes:x}_"
+                       f"{word.status:x}_{fixed:02x}_{word.data:08x}_{raw.data:08x}")
+    return records
+
+
+def header_records(result, phase, base):
+    records = []
+    for event in result.headers:
+        word = 0 if event.missed else event.word + base
+        records.append(f"{phase:x}_{int(event.hec_ok)}_{int(event.onu_match)}_{int(event.missed)}_"
+                       f"{word:05x}_{event.data:08x}")
+    return records
+
+
+def check_search(plan, words, result, base):
+    """Every burst that the model finds is found where it was placed."""
+    placed = {p.delimiter_word - base: p for p in plan.line.placements}
+    for burst in result.bursts:
+        if burst.delimiter_word not in placed:
+            raise RuntimeError(f"{plan.case.name} lane {plan.lane}: delimiter found at word "
+                               f"{burst.delimiter_word + base} where no burst starts")
+        if placed[burst.delimiter_word].end_position != burst.end_position:
+            raise RuntimeError(f"{plan.case.name} lane {plan.lane}: burst at word {burst.delimiter_word + base} "
+                               f"found at end position {burst.end_position}")
+
+
+def check_windows(plan, words, result, base, end):
+    """No delimiter match near a window except the intended one, so a stamp that is off by a word or two
+    cannot change the outcome."""
+    config = plan.config
+    found = {burst.delimiter_word + base for burst in result.bursts}
+    inside = set()
+    for p in plan.line.placements:
+        if p.delimiter_word in found:
+            inside.update(range(p.delimiter_word + 1, p.last_word + 1))
+    delimiters = {p.delimiter_word for p in plan.line.placements}
+    for item in plan.descriptors:
+        d = item["descriptor"]
+        if not base <= d.offer_word < end:
+            continue
+        target = max(d.offer_word, base) - 1 + d.start
+        for word in range(target - config.tolerance - 3, target + config.tolerance + 4):
+            if word <= base or word >= min(end, len(words)) or word in inside or word in delimiters:
+                continue
+            for pattern, threshold in {(config.pattern, config.threshold)} | {
+                    (c.get("pattern", config.pattern), c.get("threshold", config.threshold))
+                    for _, c in plan.changes}:
+                if model.search(words[word - 1], words[word], pattern, threshold):
+                    raise RuntimeError(f"{plan.case.name} lane {plan.lane}: stray delimiter match at word {word}")
+
+
+def write_file(directory, name, lines, fields):
+    text = [f"// generated by {GENERATOR}", f"// {fields}"] + lines
+    (directory / name).write_text("\n".join(text) + "\n")
+
+
+def emit(case, out_dir):
+    directory = out_dir / case.name
+    directory.mkdir(parents=True, exist_ok=True)
+    for old in directory.glob("*.hex"):
+        old.unlink()
+
+    rx_lengths = []
+    out_lengths = []
+    hdr_lengths = []
+    counters = []
+    total_codewords = 0
+
+    for plan in case.lanes:
+        words = plan.line.words(trailing_words=32)
+        rx_lengths.append(len(words))
+        write_file(directory, f"rx{plan.lane}.hex", [f"{w:08x}" for w in words], "SerDes word")
+        descriptors = [item["descriptor"] for item in plan.descriptors]
+
+        out_lines = []
+        hdr_lines = []
+        if case.core_reset is None:
+            result = model_lane(plan, words, descriptors, plan.config, plan.changes, plan.resets, 0)
+            check_search(plan, words, result, 0)
+            check_windows(plan, words, result, 0, len(words))
+            out_lines += output_records(result, 0)
+            hdr_lines += header_records(result, 0, 0)
+            final = result
+        else:
+            # Phase 0 is judged as a prefix, phase 1 starts from reset values
+            cut, release, config_after, changes_after = case.core_reset
+            before = [d for d in descriptors if d.offer_word < cut]
+            after = [d for d in descriptors if d.offer_word >= cut]
+            early = model_lane(plan, words[:cut], before, plan.config,
+                               [c for c in plan.changes if c[0] < cut], [], 0, pending=True)
+            check_search(plan, words, early, 0)
+            check_windows(plan, words, early, 0, cut)
+            late = model_lane(plan, words, [model.Descriptor(max(d.offer_word, release), d.onu_id, d.start,
+                                                             d.codewords, d.last_length, d.seed) for d in after],
+                              config_after, changes_after[plan.lane], [], release)
+            check_search(plan, words, late, release)
+            check_windows(plan, words, late, release, len(words))
+            out_lines += output_records(early, 0) + output_records(late, 1)
+            hdr_lines += header_records(early, 0, 0) + header_records(late, 1, release)
+            final = late
+
+        total_codewords += final.counters["CODEWORDS"]
+        out_lengths.append(len(out_lines))
+        hdr_lengths.append(len(hdr_lines))
+        write_file(directory, f"exp_out{plan.lane}.hex", out_lines,
+                   "phase sob eob eoc bytes status corrected_bytes data raw_data")
+        write_file(directory, f"exp_hdr{plan.lane}.hex", hdr_lines,
+                   "phase hec_ok onu_match missed header_word data")
+        for index, name in enumerate(COUNTERS):
+            address = 0x10 + index
+            mode = case.counter_modes.get((plan.lane, address), 0)
+            counters.append(f"{plan.lane:x}_{address:02x}_{mode:x}_{final.counters[name]:08x}")
+
+    # Descriptor link in offer order
+    records = []
+    for plan in case.lanes:
+        for item in plan.descriptors:
+            if item["trigger"] is not None:
+                records.append((plan.global_word(item["trigger"]), item["trigger"], plan.lane,
+                                item["copies"], item["descriptor"]))
+    records.sort(key=lambda r: (r[0], r[2]))
+    records = [r[1:] for r in records]
+    desc_lines = [f"{t:05x}_{lane:x}_{copies:02x}_{d.onu_id & 0x3FF:03x}_{d.start & 0xFFFF:04x}_"
+                  f"{d.codewords & 0x3FF:03x}_{d.last_length & 0xFF:02x}_{d.seed:015x}"
+                  for t, lane, copies, d in records]
+    write_file(directory, "desc.hex", desc_lines, "trigger_word lane copies onu_id start codewords last_length seed")
+
+    cfg_lines = [f"{k:x}_{lane:x}_{t:05x}_{f:x}_{l:x}_{d:08x}" for k, lane, t, f, l, d in case.cfg]
+    write_file(directory, "cfg_in.hex", cfg_lines, "kind trigger_lane trigger_word first last data")
+    resp_lines = [f"{m:x}_{f:x}_{l:x}_{d:08x}" for m, f, l, d in case.responses]
+    write_file(directory, "cfg_resp.hex", resp_lines, "mode first last data")
+    write_file(directory, "exp_cnt.hex", counters, "lane address mode value")
+    reset_lines = [f"{k:x}_{lane:x}_{t:05x}_{h:04x}_{int(s):x}" for k, lane, t, h, s in case.resets]
+    write_file(directory, "resets.hex", reset_lines, "kind lane trigger_word hold_words stop_clock")
+
+    flags = int(case.overload) | int(case.figures) << 1
+    plan_values = [flags] + rx_lengths + [len(desc_lines), len(cfg_lines), len(resp_lines)]
+    plan_values += out_lengths + hdr_lengths + [len(counters), len(reset_lines), case.drain]
+    write_file(directory, "plan.hex", [f"{v:08x}" for v in plan_values],
+               "flags rx_words[4] descriptors cfg_records responses out_words[4] header_events[4] counters resets drain")
+
+    print(f"{case.name}: {max(rx_lengths)} words per lane, {len(desc_lines)} descriptors, "
+          f"{total_codewords} codewords, {sum(out_lengths)} output words, {sum(hdr_lengths)} header events")
+
+
+# Runs
+
+def lane_configs(threshold=2, tolerance=6, **extra):
+    return [LaneConfig(enable=True, bypass=False, pattern=model.DEFAULT_DELIMITER,
+                       threshold=threshold, tolerance=tolerance, **extra) for _ in range(LANES)]
+
+
+def random_error_count(rng, high=20):
+    if rng.random() < 0.15:
+        return rng.randint(17, high)
+    return rng.randint(0, 16)
+
+
+def run_workload(seed, words):
+    case = Case("workload", seed, lane_configs())
+    case.figures = True
+    case.startup()
+    rng = case.rng
+    for plan in case.lanes:
+        plan.line.add_idle(plan.lane * 9)
+        while True:
+            count = rng.randint(4, 8)
+            if plan.word + count * 62 + 48 > words:
+                break
+            errors = [random_error_count(rng) for _ in range(count)]
+            placement = plan.burst(codewords=count, errors=errors)
+            plan.offer(placement, lead=rng.randrange(30, 300))
+    return case
+
+
+def run_short_codewords(seed):
+    case = Case("short_codewords", seed, lane_configs())
+    case.startup()
+    rng = case.rng
+    lasts = [33, 34, 35, 36, 37, 247, 33, 34, 35, 36, 37, 247]
+    lasts += [rng.randint(33, 247) for _ in range(12)]
+    rng.shuffle(lasts)
+    for plan in case.lanes:
+        for index in range(6):
+            last = lasts[plan.lane * 6 + index]
+            count = rng.randint(2, 3)
+            errors = [rng.randint(0, 16) for _ in range(count - 1)] + [rng.randint(0, min(16, last // 3))]
+            placement = plan.burst(codewords=count, last_length=last, errors=errors)
+            plan.offer(placement)
+            if index % 2 == 1:
+                placement = plan.burst(codewords=1, last_length=40, errors=[rng.randint(0, 6)])
+                plan.offer(placement)
+            if plan.lane == 0 and index == 2:
+                placement = plan.burst(codewords=1, last_length=36, errors=[rng.randint(0, 2)])
+                plan.offer(placement)
+                placement = plan.burst(codewords=1, last_length=37, errors=[3])
+                plan.offer(placement)
+    return case
+
+
+def run_uncorrectable(seed):
+    case = Case("uncorrectable", seed, lane_configs())
+    case.startup()
+    rng = case.rng
+
+    def parity_only(length, count):
+        return [(p, rng.randrange(1, 256)) for p in sorted(rng.sample(range(length - 32, length), count))]
+
+    def header_bytes(count):
+        return [(p, rng.randrange(1, 256)) for p in sorted(rng.sample(range(4), count))]
+
+    for plan in case.lanes:
+        for index in range(4):
+            shape = (plan.lane + index) % 4
+            if shape == 0:
+                errors = [rng.randint(17, 32) for _ in range(3)]
+                placement = plan.burst(codewords=3, errors=errors)
+            elif shape == 1:
+                errors = [parity_only(FULL, 16), parity_only(FULL, rng.randint(1, 15)), parity_only(60, 17)]
+                placement = plan.burst(codewords=3, last_length=60, errors=errors)
+            elif shape == 2:
+                errors = [header_bytes(rng.randint(1, 4)) + [(100, 0x5A)], rng.randint(17, 32)]
+                placement = plan.burst(codewords=2, errors=errors)
+            else:
+                errors = [[(0, rng.randrange(1, 256)), (FULL - 1, rng.randrange(1, 256))],
+                          [(0, rng.randrange(1, 256)), (47, rng.randrange(1, 256))],
+                          32]
+                placement = plan.burst(codewords=3, last_length=48, errors=errors)
+            plan.offer(placement)
+    return case
+
+
+def run_windows(seed):
+    configs = lane_configs(tolerance=6)
+    configs[3].tolerance = 12
+    case = Case("windows", seed, configs)
+    case.startup()
+    rng = case.rng
+    lane0, lane1, lane2, lane3 = case.lanes
+
+    # Silent ONUs between real bursts, and normalized descriptor fields
+    for index in range(3):
+        placement = lane0.burst(codewords=2, errors=[3, 5])
+        lane0.offer(placement)
+        lane0.idle_words(30)
+        lane0.offer_silent(lane0.word + 20)
+        lane0.idle_words(50)
+    placement = lane0.burst(codewords=1, last_length=FULL, errors=[2])
+    lane0.offer(placement, codewords=0)
+    placement = lane0.burst(codewords=1, last_length=FULL, errors=[1])
+    lane0.offer(placement, last_length=250)
+    placement = lane0.burst(codewords=1, last_length=FULL, errors=[0])
+    lane0.offer(placement, last_length=20)
+
+    # Late descriptor: its window closes while a long burst is still arriving
+    lane1.idle_words(40)
+    long_burst = lane1.burst(codewords=8, errors=[rng.randint(0, 8) for _ in range(8)])
+    lane1.offer(long_burst)
+    late = model.Descriptor(0, 77, 0, 1, 40, 1)
+    offer_word = case.reserve(long_burst.delimiter_word + 60, long_burst.delimiter_word + 40,
+                              long_burst.delimiter_word + 200, 2)
+    late.offer_word = offer_word
+    late.start = 100
+    lane1.add_descriptor(late, offer_word, 1, long_burst.last_word)
+    placement = lane1.burst(codewords=2, errors=[4, 4])
+    lane1.offer(placement, lo=offer_word + 4)
+    placement = lane1.burst(codewords=1, last_length=80, errors=[2])
+    lane1.offer(placement)
+
+    # Stalled descriptor: four silent windows fill the queue, the fifth waits with its stamp
+    lane2.idle_words(300)
+    first_offer = case.reserve(lane2.word, lane2.word, lane2.word + 100, 6)
+    for index in range(4):
+        offer_word = first_offer + index
+        target = first_offer + 30 + 20 * index
+        d = model.Descriptor(offer_word, rng.randrange(1024), target - offer_word + 1, 1, 40, rng.getrandbits(58))
+        lane2.add_descriptor(d, offer_word, 1, target + lane2.config.tolerance)
+    lane2.line.add_idle_words(first_offer + 110 - lane2.word)
+    placement = lane2.burst(codewords=2, errors=[6, 6])
+    offer_word = first_offer + 4
+    fifth = model.Descriptor(offer_word, placement.burst.onu_id, placement.delimiter_word - offer_word + 1,
+                             2, FULL, placement.burst.seed)
+    lane2.add_descriptor(fifth, offer_word, 1, placement.delimiter_word)
+    case.block_link(first_offer, first_offer + 30 + lane2.config.tolerance + 6)
+    placement = lane2.burst(codewords=1, last_length=120, errors=[5])
+    lane2.offer(placement)
+
+    # Tolerance edges, three words inside the window
+    for shift in (9, -9, 0, 9, -9):
+        placement = lane3.burst(codewords=2, errors=[rng.randint(0, 10), rng.randint(0, 10)])
+        lane3.offer(placement, target_shift=shift)
+        lane3.idle_words(20)
+    return case
+
+
+def run_delimiters(seed):
+    thresholds = [0, 2, 5, 8]
+    configs = lane_configs()
+    for n in range(LANES):
+        configs[n].threshold = thresholds[n]
+        configs[n].tolerance = 5
+    configs[1].pattern = OTHER_DELIMITER
+    case = Case("delimiters", seed, configs, idle=0xAAAAAAAA)
+    case.startup()
+    rng = case.rng
+    for plan in case.lanes:
+        threshold = plan.config.threshold
+        positions = list(range(plan.lane * 8 + 1, plan.lane * 8 + 9))
+        rng.shuffle(positions)
+        for position in positions:
+            placement = plan.burst(codewords=1, last_length=rng.randint(36, 60), errors=[rng.randint(0, 4)],
+                                   end_position=position, gap=rng.randint(600, 900))
+            plan.offer(placement)
+
+        # Distance equal to the threshold matches, one more does not
+        for flips in (threshold, threshold + 1, threshold):
+            pattern = plan.config.pattern
+            for bit in rng.sample(range(32), flips):
+                pattern ^= 1 << bit
+            for attempt in range(200):
+                seed = rng.getrandbits(58)
+                position = rng.randint(1, 32)
+                gap = rng.randint(600, 900)
+                burst = model.build_burst(rng.randrange(1024), 1, 48, seed=seed, ind=rng.randrange(512),
+                                          errors=[1], delimiter=pattern, rng=rng)
+                trial = copy.deepcopy(plan.line)
+                placement = trial.add_burst(burst, position, gap)
+                words = trial.words(trailing_words=8)
+                near = range(placement.delimiter_word + 1, placement.delimiter_word + 8)
+                if not any(model.search(words[w - 1], words[w], plan.config.pattern, threshold) for w in near):
+                    break
+            placement = plan.line.add_burst(burst, position, gap)
+            plan.offer(placement)
+
+        # Wrong HEC, then a foreign ONU-ID
+        placement = plan.burst(codewords=2, last_length=64, errors=[2, 2], onu_id=0x155, ind=0x0A5,
+                               header=model.make_header(0x155, 0x0A5) ^ (1 << (plan.lane + 3)))
+        plan.offer(placement)
+        placement = plan.burst(codewords=1, last_length=64, errors=[0])
+        plan.offer(placement, onu_id=placement.burst.onu_id ^ 0x201)
+    return case
+
+
+def run_bypass(seed):
+    configs = lane_configs()
+    configs[0].bypass = True
+    configs[1].bypass = True
+    case = Case("bypass", seed, configs)
+    case.startup()
+    rng = case.rng
+    for plan in case.lanes[:3]:
+        for index in range(5):
+            count = rng.randint(1, 3)
+            placement = plan.burst(codewords=count, last_length=rng.randint(40, FULL),
+                                   errors=[rng.randint(0, 20) for _ in range(count)])
+            plan.offer(placement)
+
+    # Lane 3 switches bypass in the middle of bursts, taking effect at the next burst
+    plan = case.lanes[3]
+    value = False
+    for index in range(6):
+        placement = plan.burst(codewords=3, errors=[rng.randint(0, 16) for _ in range(3)])
+        plan.offer(placement)
+        if index in (1, 3):
+            value = not value
+            switch_word = placement.delimiter_word + 80
+            case.write(3, 0x00, 1 | int(value) << 1, trigger_lane=3, trigger=switch_word)
+            plan.change(switch_word + 2, bypass=value)
+    return case
+
+
+def run_lane_reset(seed):
+    configs = lane_configs(tolerance=10)
+    case = Case("lane_reset", seed, configs)
+    case.startup()
+    rng = case.rng
+    hold = 24
+    end = 700 + 300 * LANES + 300
+
+    def traffic(plan, until):
+        while plan.word < until:
+            placement = plan.burst(codewords=2, errors=[rng.randint(0, 16), rng.randint(0, 16)])
+            plan.offer(placement)
+
+    for plan in case.lanes:
+        lane = plan.lane
+        traffic(plan, 400 + 300 * lane)
+
+        # Cut a burst in its third codeword
+        cut_burst = plan.burst(codewords=5, errors=[rng.randint(0, 16) for _ in range(5)])
+        plan.offer(cut_burst)
+        trigger = cut_burst.delimiter_word + 1 + 2 * 62 + rng.randint(15, 45)
+        stop = lane == 3
+        case.resets.append((1, lane, trigger, hold, stop))
+        plan.resets.append(LaneReset(trigger + 1, trigger + hold + 1))
+
+        # A descriptor queued before the reset and one offered during it, both retired
+        plan.offer_silent(trigger + 120, lead=150)
+        if stop:
+            plan.stops.append((trigger + 6, 60))
+        offer_word = plan.reserve(trigger + 12, trigger + 10, trigger + 14, 2)
+        during = model.Descriptor(offer_word, rng.randrange(1024), 30, 1, 40, 5)
+        plan.add_descriptor(during, offer_word, 1, offer_word)
+
+        # Probe copies from the release, then the burst they are for
+        release = trigger + hold + 1
+        plan.line.add_idle_words(release + 40 - plan.word)
+        case.block_link(plan.global_word(release - 3), plan.global_word(release + 24))
+        after = plan.burst(codewords=3, errors=[rng.randint(0, 16) for _ in range(3)])
+        start = after.delimiter_word - release
+        for copy in range(4):
+            d = model.Descriptor(release, after.burst.onu_id, start, 3, FULL, after.burst.seed)
+            plan.descriptors.append(dict(descriptor=d, trigger=release if copy == 0 else None, copies=48))
+        plan.retire_words += [after.delimiter_word] * 4
+        case.counter_modes[(lane, 0x11)] = 1
+
+    # Traffic on every lane until the last reset is over
+    for plan in case.lanes:
+        traffic(plan, end)
+    return case
+
+
+def run_core_reset(seed):
+    configs = lane_configs()
+    case = Case("core_reset", seed, configs)
+    case.startup()
+    rng = case.rng
+    cut = 1000
+    hold = 30
+
+    # Traffic before the reset, a six-codeword burst cut on every lane
+    for plan in case.lanes:
+        while plan.word < cut - 450:
+            placement = plan.burst(codewords=3, errors=[rng.randint(0, 20) for _ in range(3)])
+            plan.offer(placement)
+        plan.line.add_idle_words(cut - 200 - plan.word)
+        placement = plan.burst(codewords=6, errors=[rng.randint(0, 16) for _ in range(6)])
+        plan.offer(placement)
+
+    # A packet cut by the reset
+    case.barrier()
+    case.send(1, 0, command(1, 0, 0x01), trigger=cut - 40)
+    case.resets.append((0, 0, cut - 1, hold, False))
+    release = cut + hold
+
+    # Held across the release: a stray data word, a descriptor for the still disabled lane 3
+    case.send(0, 1, command(2, 0, 0x01), trigger=cut + 10)
+    after_config = LaneConfig(enable=False, bypass=False, pattern=0, threshold=0, tolerance=0)
+    first = model.Descriptor(release, 99, 50, 1, 40, 3)
+    case.lanes[3].add_descriptor(first, cut + 10, 1, cut + 10)
+    case.block_link(cut - 4, release + 30)
+
+    # Reconfigure lanes 0 to 3, lane 3 last
+    changes = {}
+    for plan in case.lanes:
+        case.configure(plan.lane, plan.config)
+        changes[plan.lane] = [(release + 60, dict(enable=True, pattern=plan.config.pattern,
+                                                  threshold=plan.config.threshold,
+                                                  tolerance=plan.config.tolerance))]
+    case.barrier()
+    case.core_reset = (cut, release, after_config, changes)
+
+    # Clean traffic after the reset
+    for plan in case.lanes:
+        plan.line.add_idle_words(max(0, release + 70 - plan.word))
+        while plan.word < release + 1200:
+            placement = plan.burst(codewords=3, errors=[rng.randint(0, 20) for _ in range(3)])
+            plan.offer(placement, lo=release + 66)
+    return case
+
+
+def run_overload(seed, words):
+    configs = lane_configs(tolerance=4)
+    case = Case("overload", seed, configs)
+    case.overload = True
+    case.link_width = 1
+    case.startup()
+    rng = case.rng
+    for plan in case.lanes:
+        plan.line.add_idle(plan.lane * 7)
+        while plan.word < words + words // 2:
+            count = 1 if plan.word < words else rng.choice([1, 1, 2, 3])
+            length = rng.choice([36, 36, 40, 40, 44, 64])
+            placement = plan.burst(codewords=count, last_length=length,
+                                   errors=[rng.randint(0, 16) for _ in range(count)], gap=rng.randint(0, 8))
+            plan.offer(placement, lead=rng.randrange(12, 60))
+        for address in range(0x15, 0x1A):
+            case.counter_modes[(plan.lane, address)] = 1
+    return case
+
+
+def run_config(seed):
+    configs = lane_configs()
+    case = Case("config", seed, configs)
+    rng = case.rng
+
+    # Every register written and read back, with stray bits set
+    for lane in range(LANES):
+        for address in (0x00, 0x01, 0x02, 0x03):
+            for value in (0xFFFFFFFF, 0x55555555 << (lane & 1), rng.getrandbits(32)):
+                case.write(lane, address, value)
+                case.read(lane, address, value & MASKS[address])
+        for address in range(0x10, 0x1A):
+            case.write(lane, address, rng.getrandbits(32), readback=0)
+        for address in (0x04, 0x0F, 0x1A, 0x80, 0xFF):
+            case.write(lane, address, rng.getrandbits(32), readback=0)
+            case.read(lane, address, 0)
+    case.read(2, 0x01, None, junk=0xABCDE)
+    case.barrier()
+
+    # Malformed packets, each followed by a good read
+    bad = [
+        [(1, 1, command(1, 0, 0x01))],
+        [(1, 0, command(1, 0, 0x01)), (0, 0, 0x11111111), (0, 1, 0x22222222)],
+        [(1, 0, command(2, 1, 0x02)), (0, 1, 0x33333333)],
+        [(1, 1, command(0, 1, 0x02))],
+        [(1, 0, command(3, 2, 0x01)), (0, 1, 0x44444444)],
+        [(0, 1, command(2, 3, 0x01))],
+        [(0, 0, 0x55555555), (0, 1, 0x66666666)],
+    ]
+    for packet in bad:
+        for first, last, data in packet:
+            case.send(first, last, data)
+        case.read((packet[0][2] >> 28) & 3, packet[0][2] & 0xFF)
+    # A write cut by a new first word: only the read answers
+    case.send(1, 0, command(1, 1, 0x03))
+    case.read(1, 0x03)
+    case.pause(5)
+    case.send(0, 1, 0x77777777)
+    case.read(1, 0x03)
+    case.barrier()
+
+    # Lane configuration for traffic
+    for plan in case.lanes:
+        case.configure(plan.lane, plan.config)
+    case.barrier()
+
+    # Response backpressure
+    case.hold_ready(40)
+    for lane in range(LANES):
+        case.read(lane, 0x02)
+    case.barrier()
+    case.hold_ready(7)
+    case.read(0, 0x01)
+    case.hold_ready(3)
+    case.write(1, 0x03, 6)
+    case.barrier()
+
+    # Traffic once the register tests are over
+    for plan in case.lanes:
+        plan.idle_words(700)
+        for index in range(2):
+            placement = plan.burst(codewords=2, errors=[rng.randint(0, 20), rng.randint(0, 20)])
+            plan.offer(placement)
+
+    # Writes during traffic: lane 1 changes its delimiter, lane 2 is disabled mid-burst
+    lane1, lane2, lane3 = case.lanes[1], case.lanes[2], case.lanes[3]
+    lane1.idle_words(60)
+    switch = lane1.word - 30
+    case.write(1, 0x01, OTHER_DELIMITER, trigger_lane=1, trigger=switch)
+    lane1.change(switch + 2, pattern=OTHER_DELIMITER)
+    for index in range(2):
+        placement = lane1.burst(codewords=2, errors=[rng.randint(0, 16), rng.randint(0, 16)],
+                                delimiter=OTHER_DELIMITER)
+        lane1.offer(placement, lo=switch + 6)
+
+    placement = lane2.burst(codewords=4, errors=[rng.randint(0, 16) for _ in range(4)])
+    lane2.offer(placement)
+    disable = placement.delimiter_word + 60
+    case.write(2, 0x00, 0, trigger_lane=2, trigger=disable)
+    lane2.change(disable + 2, enable=False)
+    silent = model.Descriptor(0, 12, 40, 1, 40, 7)
+    silent.offer_word = case.reserve(disable + 20, disable + 12, disable + 60, 2)
+    lane2.add_descriptor(silent, silent.offer_word, 1, silent.offer_word)
+    enable = disable + 200
+    case.write(2, 0x00, 1, trigger_lane=2, trigger=enable)
+    lane2.change(enable + 2, enable=True)
+    lane2.line.add_idle_words(max(0, enable + 40 - lane2.word))
+    placement = lane2.burst(codewords=2, errors=[3, 3])
+    lane2.offer(placement, lo=enable + 8)
+
+    # Counter reads during traffic
+    case.read(3, 0x14, None, trigger_lane=3, trigger=lane3.word - 10)
+    for index in range(2):
+        placement = lane3.burst(codewords=2, errors=[rng.randint(0, 16), rng.randint(0, 16)])
+        lane3.offer(placement)
+    case.read(3, 0x10, None, trigger_lane=3, trigger=lane3.word - 100)
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--workload-words", type=int, default=5000)
+    parser.add_argument("--overload-words", type=int, default=1500)
+    args = parser.parse_args()
+
+    builders = {
+        "workload": lambda: run_workload(101, args.workload_words),
+        "short_codewords": lambda: run_short_codewords(102),
+        "uncorrectable": lambda: run_uncorrectable(103),
+        "windows": lambda: run_windows(104),
+        "delimiters": lambda: run_delimiters(105),
+        "bypass": lambda: run_bypass(106),
+        "lane_reset": lambda: run_lane_reset(107),
+        "core_reset": lambda: run_core_reset(108),
+        "overload": lambda: run_overload(109, args.overload_words),
+        "config": lambda: run_config(110),
+    }
+    out_dir = pathlib.Path(args.out)
+    for name in args.runs:
+        print(f"generating {name}")
+        emit(builders[name](), out_dir)
+
+
+if __name__ == "__main__":
+    main()
