@@ -412,13 +412,14 @@ module bettong_fec
     );
 
     // Descriptor queues
-    // Force each ready low from the asynchronously asserted reset as well.
-    // This keeps a transfer from being taken on the edge that starts a reset.
+    // Gate each ready with the synchronous core reset. The registered ready
+    // can still be high in the first reset cycle, and an asynchronous gate
+    // would change the sender's input untimed.
     logic [3:0] desc_ready_queue;
     logic       cfg_in_ready_unit;
 
-    assign desc_ready   = core_rst_sync_n ? desc_ready_queue : 4'd0;
-    assign cfg_in_ready = core_rst_sync_n && cfg_in_ready_unit;
+    assign desc_ready   = core_rst ? 4'd0 : desc_ready_queue;
+    assign cfg_in_ready = !core_rst && cfg_in_ready_unit;
 
     desc_queue u_desc (
         .clk              (core_clk),

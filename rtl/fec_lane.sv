@@ -89,9 +89,11 @@ module fec_lane
         rx_rst <= !rx_rst_sync_n;
     end
 
+    // Take the core-side copy from the rx synchronizer's output, which asserts
+    // even when rx_clk has already stopped.
     reset_sync u_core_reset (
         .clk       (core_clk),
-        .rst_n_in  (!rx_rst),
+        .rst_n_in  (rx_rst_sync_n),
         .test_mode (test_mode),
         .rst_n_out (rx_rst_core_n)
     );
