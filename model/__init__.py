@@ -1,4 +1,4 @@
-"""Bit-exact reference model of the Bettong-FEC lanes."""
+"""Bettong-FEC reference model."""
 
 from . import gf, rs
 from .burst import (

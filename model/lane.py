@@ -306,7 +306,7 @@ class LaneModel:
         aligned = (combined >> (32 - burst.position)) & MASK32
         data = aligned ^ burst.keys[burst.received]
 
-        # header check on the first data word
+        # check the header on the first data word
         if burst.received == 0:
             onu_match = (data >> 22) == (burst.descriptor.onu_id & 0x3FF)
             good = hec_ok(data)
@@ -320,7 +320,7 @@ class LaneModel:
         burst.received += 1
         burst.buffer.extend(data.to_bytes(4, "big"))
 
-        # close every codeword that is now complete
+        # close the codeword once complete
         length = burst.lengths[burst.codeword]
         if len(burst.buffer) >= length:
             self.finish_codeword(bytes(burst.buffer[:length]))

@@ -17,7 +17,7 @@ def _generator():
     return poly
 
 
-# generator, lowest coefficient first, monic of degree 32
+# lowest coefficient first, monic of degree 32
 GENERATOR = _generator()
 
 
@@ -146,11 +146,11 @@ def decode(codeword):
     if degree > T:
         return Decoded(False, [], received, degree, complexity, 0, syndrome_list, locator)
 
-    # evaluator and formal derivative for Forney
+    # form the evaluator and the derivative for Forney
     evaluator = poly_mul(syndrome_list, locator)[:PARITY]
     derivative = [locator[i] if i % 2 == 1 else 0 for i in range(1, len(locator))]
 
-    # Chien search over the L valid positions only
+    # search the L valid positions only
     errors = []
     for position in range(length):
         exponent = length - 1 - position
