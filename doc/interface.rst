@@ -454,8 +454,8 @@ Where requests meet
   A descriptor for another lane must not be offered in its place, because the
   payload is held until the transfer.
 - *Configuration write during traffic.* See the configuration section. A
-  counter event in the same cycle as a read of that counter is counted, and the
-  read returns the value before the event.
+  read samples its register in the cycle after the request's last word
+  transfers. A counter event in that cycle is counted after the read.
 - *Solver.* The lanes' syndrome results are served round-robin, each lane's in
   order. The order between lanes is otherwise free and cannot be seen at the
   ports except as latency.

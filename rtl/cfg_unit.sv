@@ -123,26 +123,15 @@ module cfg_unit (
         end
     end
 
-    // Address the register
+    // Address the register from the stored command word
     logic [1:0] access_lane;
     logic [7:0] access_address;
 
-    assign access_lane    = write_done ? command[29:28] : cfg_in_data[29:28];
-    assign access_address = write_done ? command[7:0] : cfg_in_data[7:0];
+    assign access_lane    = command[29:28];
+    assign access_address = command[7:0];
 
     // Lane settings, each register behind its own clock gate
     logic [3:0][1:0] control;
-    logic [31:0]     write_value;
-
-    always_comb begin
-        case (access_address)
-            8'h00:   write_value = {30'd0, cfg_in_data[1:0]};
-            8'h01:   write_value = cfg_in_data;
-            8'h02:   write_value = {28'd0, cfg_in_data[3:0]};
-            8'h03:   write_value = {24'd0, cfg_in_data[7:0]};
-            default: write_value = 32'd0;
-        endcase
-    end
 
     for (genvar n = 0; n < 4; n++) begin : g_settings
         logic [3:0] write_hit;
@@ -256,15 +245,22 @@ module cfg_unit (
     end
 
     // Capture the response value
-    // A write returns the value that it leaves in the register, and a counter
-    // returns its value before any event of the same cycle.
+    // The value is read in the cycle after the request completes, from the
+    // stored command, so that no port path reaches the read multiplexer. A
+    // write therefore returns the value that it left in the register.
+    logic respond_pending;
+
     always_ff @(posedge clk) begin
-        if (read_done || write_done) begin
-            if (write_done && access_address < 8'h04) begin
-                response_value <= write_value;
-            end else begin
-                response_value <= read_value;
-            end
+        if (rst) begin
+            respond_pending <= 1'b0;
+        end else begin
+            respond_pending <= read_done || write_done;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (respond_pending) begin
+            response_value <= read_value;
         end
     end
 
