@@ -120,8 +120,8 @@ proc column_span {column} {
 # Macros in a pair face each other across the channel: the western one is
 # mirrored (MY) so that both pin edges face the channel. MY keeps the pins'
 # heights, so the pins stay on M4 tracks, which MX would not.
-# The outer groups keep at least 15 um from the core edge, because rows
-# narrower than 14 um beside a macro get no taps.
+# The outer groups keep at least 15 um from the core edge, so that the strip
+# beside them holds lane logic and not a sliver of short rows.
 set sram_width 8.36
 set sram_height 28.0
 set channel 9.0
@@ -165,7 +165,7 @@ cut_rows -endcap_master $tap_cell -halo_width_x $halo -halo_width_y $halo
 set group_top [expr {$group_bottom + $group_height}]
 foreach span $channels {
     lassign $span x0 x1
-    create_blockage -soft -region [list $x0 [expr {$group_top}] $x1 [expr {$group_top + $mouth_depth}]]
+    create_blockage -soft -region [list $x0 $group_top $x1 [expr {$group_top + $mouth_depth}]]
     create_blockage -soft -region [list $x0 [expr {$group_bottom - $mouth_depth}] $x1 $group_bottom]
 }
 

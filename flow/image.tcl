@@ -21,32 +21,34 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set area [list -1 -1 [expr {$die_width + 1}] [expr {[ord::dbu_to_microns [$die dy]] + 1}]]
 
 # Show cells, macros and pins only
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Misc/Regions" visible true
-gui::set_display_controls "Misc/Highlight selected" visible true
+# The pin markers have no control of their own here, so everything is shown
+# and the rest is turned off.
+gui::set_display_controls "*" visible true
+foreach control {
+    "Nets/*" "Tracks/*" "Rows/*" "Heat Maps/*" "Instances/Physical/*"
+    "Shape Types/Routing/*" "Misc/Instances/Names" "Misc/Instances/Pins"
+    "Misc/Module view" "Misc/Manufacturing grid" "Misc/Access points"
+} {
+    gui::set_display_controls $control visible false
+}
 
 # Colour cells by unit
-# Highlight groups 0 to 7 each have their own colour, so the units are
-# matched by the instance path that synthesis kept.
+# Synthesis keeps the instance path on flops and macros only, so those are
+# coloured and the logic between them stays grey. The patterns are globs.
 set units {
-    {u_lane0\..*}
-    {u_lane1\..*}
-    {u_lane2\..*}
-    {u_lane3\..*}
-    {u_(kes_)?solver\..*}
-    {u_desc.*|u_cfg.*}
+    {u_lane0.*}
+    {u_lane1.*}
+    {u_lane2.*}
+    {u_lane3.*}
+    {u_kes.*}
+    {u_desc.* u_cfg.*}
     {u_bus.*}
 }
 set group 0
-foreach pattern $units {
-    select -type Inst -name $pattern -highlight $group
+foreach patterns $units {
+    foreach pattern $patterns {
+        select -type Inst -name $pattern -highlight $group
+    }
     incr group
 }
 

@@ -31,8 +31,33 @@ if {[file exists $scan_swap]} {
     utl::warn FLW 20 "scan swap skipped"
 }
 
+# Park the scan pins
+# Until the chains are stitched, every flop's SE is on scan_en and its SI on
+# one shared tie net, each with as many pins as there are flops. Each resize
+# of a flop then rebuilds the Steiner tree of both nets, which stalls repair
+# for hours, so the pins are left off during placement and joined again after
+# timing repair.
+set parked {}
+set scan_tie [$block findNet scan_tie_low]
+if {$scan_tie ne "NULL"} {
+    $scan_tie setDoNotTouch 0
+    foreach net [list [$block findNet scan_en] $scan_tie] {
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin in {SE SI} && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend parked [list [[$iterm getInst] getName] $pin [$net getName]]
+            }
+        }
+    }
+    foreach entry $parked {
+        lassign $entry inst_name pin net_name
+        [[$block findInst $inst_name] findITerm $pin] disconnect
+    }
+}
+puts "place: [llength $parked] scan pins parked"
+
 # Place the bus register column
-# Each bus flop is the load of one bus_in port. It is placed at the centre of
+# Each bus flop is the flop loading one bus_in port. It is placed at the centre of
 # the die at the height of its pin, so that the bus runs straight across on
 # M6, and two sub-columns take the flops whose pins share a row. The flops
 # stay fixed through global placement and are legalized with the rest.
@@ -56,7 +81,7 @@ foreach bterm [$block getBTerms] {
     set row [expr {int(($pin_y - $core_y0) / $row_height)}]
     foreach iterm [[$bterm getNet] getITerms] {
         set inst [$iterm getInst]
-        if {![[$inst getMaster] isSequential]} {
+        if {[[$inst getMaster] findMTerm D] eq "NULL"} {
             continue
         }
         set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
@@ -111,6 +136,9 @@ foreach inst $bus_flops {
 }
 step_done "global placement"
 
+# Keep the global placement for quick checks
+write_db $flow_dir/4_1_global_place.odb
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -126,6 +154,18 @@ step_done "detailed placement"
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 step_done "repair_timing"
+
+# Join the scan pins again and buffer scan_en
+foreach entry $parked {
+    lassign $entry inst_name pin net_name
+    [[$block findInst $inst_name] findITerm $pin] connect [$block findNet $net_name]
+}
+if {$scan_tie ne "NULL"} {
+    $scan_tie setDoNotTouch 1
+}
+estimate_parasitics -placement
+repair_design
+step_done "scan pins joined"
 
 # Legalize again
 detailed_placement
@@ -154,7 +194,7 @@ proc unit_of {pin} {
     if {[regexp {^([^./]+)[./]} $name -> unit]} {
         return $unit
     }
-    return "(port)"
+    return [regsub {\[\d+\]$} $name ""]
 }
 set unit_slack [dict create]
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -unique_paths_to_endpoint -sort_by_slack] {

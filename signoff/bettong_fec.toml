@@ -40,3 +40,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# Scan shift budgets
+# The specification gives port budgets for mode func only. In shift every
+# port, and the scan ports in both modes, get a fifth of their clock's period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 20]
