@@ -26,24 +26,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rx0_clk", "period_ns": 3.215, "target_ns": 3.215},
-    {"port": "rx1_clk", "period_ns": 3.215, "target_ns": 3.215},
-    {"port": "rx2_clk", "period_ns": 3.215, "target_ns": 3.215},
-    {"port": "rx3_clk", "period_ns": 3.215, "target_ns": 3.215}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx0_clk",
+      "period_ns": 3.215,
+      "target_ns": 3.215
+    },
+    {
+      "port": "rx1_clk",
+      "period_ns": 3.215,
+      "target_ns": 3.215
+    },
+    {
+      "port": "rx2_clk",
+      "period_ns": 3.215,
+      "target_ns": 3.215
+    },
+    {
+      "port": "rx3_clk",
+      "period_ns": 3.215,
+      "target_ns": 3.215
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx0_rst_n", "active": "low", "sync": false},
-    {"port": "rx1_rst_n", "active": "low", "sync": false},
-    {"port": "rx2_rst_n", "active": "low", "sync": false},
-    {"port": "rx3_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx3_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bettong_fec_tb",
-    "files": ["tb/models/fakeregfile_64x64.sv", "tb/bettong_fec_tb.sv"],
+    "files": [
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/bettong_fec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -56,17 +101,31 @@
       "+test=lane_reset",
       "+test=core_reset",
       "+test=overload",
-      "+test=config"
+      "+test=config",
+      "+test=solver_queue",
+      "+test=drop_markers"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/__init__.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/bettong_fec.func.sdc"]
+    "sdc": [
+      "constraints/bettong_fec.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_lane_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Error Correcting Codes in Optical Communication Systems"]}
+  "goal": {
+    "figure": "bench_lane_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Error Correcting Codes in Optical Communication Systems"
+    ]
+  }
 }

@@ -180,7 +180,7 @@ module bettong_fec_tb;
   // Case memories
   logic [31:0] plan [0:31];
   logic [31:0] rx_mem [0:LANES*MAX_WORDS-1];
-  logic [139:0] desc_mem [0:MAX_DESC-1];
+  logic [147:0] desc_mem [0:MAX_DESC-1];
   logic [67:0] cfg_mem [0:MAX_CFG-1];
   logic [43:0] resp_mem [0:MAX_CFG-1];
   logic [95:0] out_mem [0:LANES*MAX_OUT-1];
@@ -213,6 +213,8 @@ module bettong_fec_tb;
   logic [31:0] cw_bad_seen [LANES];
   logic [31:0] cw_bad_expected [LANES];
   bit drop_pending [LANES] = '{0, 0, 0, 0};
+  real drop_time [LANES];
+  real reset_fall [LANES] = '{-1.0, -1.0, -1.0, -1.0};
   bit drop_sob [LANES];
   bit drop_eob [LANES];
   bit lane_lost [LANES] = '{0, 0, 0, 0};
@@ -237,6 +239,10 @@ module bettong_fec_tb;
   int bus_beats_checked = 0;
   int reset_checks = 0;
   int inner_markers = 0;
+  int merged_aborts = 0;
+  int split_aborts = 0;
+  int inner_wanted = 0;
+  int merged_wanted = 0;
   real header_worst = 0.0;
   int status_seen [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
@@ -313,6 +319,8 @@ module bettong_fec_tb;
     reset_len = plan[17];
     if (plan[18] != 0)
       drain_limit = plan[18];
+    inner_wanted = plan[19];
+    merged_wanted = plan[20];
 
     for (int n = 0; n < LANES; n++) begin
       if (rx_len[n] > MAX_WORDS || out_len[n] > MAX_OUT || hdr_len[n] > MAX_HDR)
@@ -434,11 +442,10 @@ module bettong_fec_tb;
 
     for (int i = 0; i < reset_len; i++) begin
       logic [47:0] record;
-      int kind, lane, trigger, hold;
-      bit stop;
+      int kind, lane, trigger, hold, stop;
 
       record = reset_mem[i];
-      stop = record[0];
+      stop = int'(record[3:0]);
       hold = int'(record[19:4]);
       trigger = int'(record[39:20]);
       lane = int'(record[43:40]);
@@ -459,9 +466,20 @@ module bettong_fec_tb;
           flush_phase(n);
         $display("progress: core reset released, phase %0d", phase);
       end else begin
-        $display("progress: lane %0d reset at word %0d for %0d words%s", lane, trigger, hold, text_if(stop, ", clock stopped"));
+        $display("progress: lane %0d reset at word %0d for %0d words%s%s", lane, trigger, hold,
+                 text_if(stop == 1, ", clock stopped"), text_if(stop == 2, ", clock stopped before the reset"));
+
+        // Stop the clock first, then assert the reset while no rx edge arrives
+        if (stop == 2) begin
+          rx_run[lane] = 1'b0;
+          #(10 * RX_PERIOD[lane]);
+          rx_rst_n[lane] = 1'b0;
+          #(50 * RX_PERIOD[lane]);
+          rx_run[lane] = 1'b1;
+        end
+
         rx_rst_n[lane] = 1'b0;
-        if (stop) begin
+        if (stop == 1) begin
           wait_word(lane, trigger + 6);
           rx_run[lane] = 1'b0;
           #(60 * RX_PERIOD[lane]);
@@ -474,6 +492,12 @@ module bettong_fec_tb;
     end
 
     resets_done = 1'b1;
+  end
+
+  // Last lane reset assertion
+  for (genvar n = 0; n < LANES; n++) begin : reset_time
+    always @(negedge rx_rst_n[n])
+      reset_fall[n] = $realtime;
   end
 
   // Core reset window: no transfer, no valid output
@@ -527,19 +551,23 @@ module bettong_fec_tb;
     @(negedge core_clk);
 
     for (int i = 0; i < desc_len; i++) begin
-      logic [139:0] record;
-      int lane, trigger, copies;
+      logic [147:0] record;
+      int trigger_lane, lane, trigger, copies, offered;
+      bit at_once;
 
       record = desc_mem[i];
-      trigger = int'(record[139:120]);
-      lane = int'(record[119:116]);
+      trigger = int'(record[147:128]);
+      trigger_lane = int'(record[127:124]);
+      lane = int'(record[123:120]);
+      at_once = record[116];
       copies = int'(record[115:108]);
       if (copies == 0)
         copies = 1;
+      offered = copies;
 
-      wait_word(lane, trigger);
-      if (rx_count[lane] > trigger + 2)
-        fail($sformatf("descriptor %0d offered %0d words late, the link was held by an earlier one", i, rx_count[lane] - trigger - 1));
+      wait_word(trigger_lane, trigger);
+      if (rx_count[trigger_lane] > trigger + 2)
+        fail($sformatf("descriptor %0d offered %0d words late, the link was held by an earlier one", i, rx_count[trigger_lane] - trigger - 1));
 
       desc_valid = 1'b1;
       desc_lane = lane[1:0];
@@ -551,13 +579,23 @@ module bettong_fec_tb;
 
       // Offer probe copies back to back while the lane queue has room
       forever begin
-        do
+        int cycles;
+        cycles = 0;
+        do begin
           @(posedge core_clk);
-        while (desc_ready[lane] !== 1'b1);
+          cycles++;
+        end while (desc_ready[lane] !== 1'b1);
         copies--;
+        if (at_once && cycles > 1)
+          fail($sformatf("descriptor %0d copy %0d waited %0d cycles for desc_ready[%0d]", i, offered - copies, cycles - 1, lane));
         @(negedge core_clk);
-        if (copies == 0 || desc_ready[lane] !== 1'b1)
+        if (copies == 0)
           break;
+        if (desc_ready[lane] !== 1'b1) begin
+          if (at_once)
+            fail($sformatf("descriptor %0d: desc_ready[%0d] fell after %0d of %0d copies", i, lane, offered - copies, offered));
+          break;
+        end
       end
       desc_valid = 1'b0;
     end
@@ -809,10 +847,48 @@ module bettong_fec_tb;
       fail($sformatf("lane %0d no expected codeword matches the word after a drop marker", n));
   endtask
 
+  // Skip the expected codewords of a cut burst up to its abort marker
+  task automatic cover_until_abort(int n, logic sob, output bit covered);
+    int position, skipped;
+    bit first_sob;
+    logic [95:0] record;
+
+    covered = 1'b0;
+    position = out_pos[n];
+    skipped = 0;
+    first_sob = 1'b0;
+    while (position < out_len[n]) begin
+      record = out_mem[n*MAX_OUT + position];
+      if (int'(record[95:92]) != phase || record[78:76] == 3'd0 || record[84])
+        break;
+      if (skipped == 0)
+        first_sob = record[88];
+      position = codeword_end(n, position) + 1;
+      skipped++;
+    end
+    if (skipped == 0)
+      return;
+
+    record = out_mem[n*MAX_OUT + position];
+    if (position >= out_len[n] || record[78:76] != 3'd0 || record[74:72] != 3'd6) begin
+      fail($sformatf("lane %0d abort marker where codeword %0d was expected", n, out_pos[n]));
+      return;
+    end
+    if (sob !== first_sob)
+      fail($sformatf("lane %0d marker sob %b, but the first codeword it covers has sob %b", n, sob, first_sob));
+    out_pos[n] = position;
+    tally_dropped[n] += skipped;
+    tally_codewords[n] += skipped;
+    codewords_checked += skipped;
+    $display("progress: lane %0d, %0d dropped codewords end in an abort", n, skipped);
+    covered = 1'b1;
+  endtask
+
   // Corrected-data scoreboard
   task automatic output_word(int n, logic sob, logic eob, logic eoc, logic [2:0] bytes, logic [2:0] status, logic [31:0] data);
     logic [95:0] expected;
     bit marker;
+    bit covered;
     string seen;
 
     seen = $sformatf("sob %b eob %b eoc %b bytes %0d status %0d data %h", sob, eob, eoc, bytes, status, data);
@@ -835,7 +911,41 @@ module bettong_fec_tb;
       drop_pending[n] = 1'b1;
       drop_sob[n] = sob;
       drop_eob[n] = eob;
+      drop_time[n] = $realtime;
       return;
+    end
+
+    // Codewords dropped before an abort are covered by the abort marker or by a drop marker just before it
+    if (marker && status == 3'd6 && !cw_open[n]) begin
+      if (drop_pending[n] && drop_eob[n])
+        resolve_drop(n, 1'b0, 1'b0, '0);
+
+      // A separate drop marker is right only if it left before the reset could reach the lane
+      if (drop_pending[n]) begin
+        drop_pending[n] = 1'b0;
+        cover_until_abort(n, drop_sob[n], covered);
+        if (!covered)
+          fail($sformatf("lane %0d drop marker before an abort marker covers no expected codeword", n));
+        if (reset_fall[n] >= 0.0 && drop_time[n] > reset_fall[n] + 4.0 * core_period)
+          fail($sformatf("lane %0d drop marker %0.1f ns after rx%0d_rst_n fell is not merged into the abort marker",
+                         n, drop_time[n] - reset_fall[n], n));
+        split_aborts++;
+      end else if (overload_mode) begin
+        cover_until_abort(n, sob, covered);
+
+        // Its sob belongs to the first dropped codeword, so only the rest of the expected marker applies
+        if (covered) begin
+          merged_aborts++;
+          tally_dropped[n]++;
+          status_seen[6]++;
+          expected = out_mem[n*MAX_OUT + out_pos[n]];
+          out_pos[n]++;
+          if (eob !== expected[84] || !eoc || data !== 32'h0)
+            fail($sformatf("lane %0d merged abort marker (%s), expected eob %b", n, seen, expected[84]));
+          return;
+        end
+      end
+      tally_dropped[n]++;
     end
 
     if (drop_pending[n])
@@ -1088,7 +1198,11 @@ module bettong_fec_tb;
              status_seen[4], status_seen[5], status_seen[6]);
     $display("summary: %0d header events, %0d configuration responses, %0d counters, %0d bus beats, %0d reset cycles checked",
              headers_checked, responses_checked, counters_checked, bus_beats_checked, reset_checks);
-    $display("summary: %0d drop markers inside a burst", inner_markers);
+    $display("summary: %0d drop markers inside a burst, %0d abort markers covering dropped codewords, %0d after a drop marker",
+             inner_markers, merged_aborts, split_aborts);
+    if (inner_markers < inner_wanted || merged_aborts < merged_wanted)
+      fail($sformatf("the case was to give at least %0d inner drop markers and %0d merged abort markers",
+                     inner_wanted, merged_wanted));
     $display("summary: worst header latency %0.2f core cycles", header_worst);
 
     if (report_figures) begin

@@ -22,7 +22,7 @@ MASKS = {0x00: 0x3, 0x01: 0xFFFFFFFF, 0x02: 0xF, 0x03: 0xFF}
 OTHER_DELIMITER = 0x2D7A1E93
 
 RUNS = ("workload", "short_codewords", "uncorrectable", "windows", "delimiters",
-        "bypass", "lane_reset", "core_reset", "overload", "config")
+        "bypass", "lane_reset", "core_reset", "overload", "config", "solver_queue", "drop_markers")
 
 
 def command(opcode, lane, address, junk=0):
@@ -116,10 +116,10 @@ class LanePlan:
         self.add_descriptor(descriptor, offer_word, 1, target_word + tolerance)
         return descriptor
 
-    def add_descriptor(self, descriptor, trigger, copies, retire_word):
+    def add_descriptor(self, descriptor, trigger, copies, retire_word, at_once=False):
         if self.descriptors and descriptor.offer_word < self.descriptors[-1]["descriptor"].offer_word:
             raise RuntimeError(f"{self.case.name} lane {self.lane}: descriptors offered out of queue order")
-        self.descriptors.append(dict(descriptor=descriptor, trigger=trigger, copies=copies))
+        self.descriptors.append(dict(descriptor=descriptor, trigger=trigger, copies=copies, at_once=at_once))
         self.retire_words.append(retire_word)
 
     def queue_room(self):
@@ -148,6 +148,8 @@ class Case:
         self.overload = False
         self.figures = False
         self.drain = 0
+        self.inner_wanted = 0
+        self.merged_wanted = 0
         self.core_reset = None
         self.registers = {}
         self.link_width = 3
@@ -338,6 +340,11 @@ def emit(case, out_dir):
             hdr_lines += header_records(early, 0, 0) + header_records(late, 1, release)
             final = late
 
+        # The bench counts one discarded partial codeword for every abort marker
+        aborts = sum(1 for line in out_lines if line.split("_")[5] == "6")
+        if aborts != final.counters["CODEWORDS_DROPPED"] and case.core_reset is None:
+            raise RuntimeError(f"{case.name} lane {plan.lane}: {aborts} abort markers but "
+                               f"{final.counters['CODEWORDS_DROPPED']} partial codewords")
         total_codewords += final.counters["CODEWORDS"]
         out_lengths.append(len(out_lines))
         hdr_lengths.append(len(hdr_lines))
@@ -355,14 +362,16 @@ def emit(case, out_dir):
     for plan in case.lanes:
         for item in plan.descriptors:
             if item["trigger"] is not None:
-                records.append((plan.global_word(item["trigger"]), item["trigger"], plan.lane,
-                                item["copies"], item["descriptor"]))
-    records.sort(key=lambda r: (r[0], r[2]))
+                trigger_plan = case.lanes[item.get("trigger_lane", plan.lane)]
+                records.append((trigger_plan.global_word(item["trigger"]), item["trigger"], trigger_plan.lane,
+                                plan.lane, int(item.get("at_once", False)), item["copies"], item["descriptor"]))
+    records.sort(key=lambda r: (r[0], r[3]))
     records = [r[1:] for r in records]
-    desc_lines = [f"{t:05x}_{lane:x}_{copies:02x}_{d.onu_id & 0x3FF:03x}_{d.start & 0xFFFF:04x}_"
-                  f"{d.codewords & 0x3FF:03x}_{d.last_length & 0xFF:02x}_{d.seed:015x}"
-                  for t, lane, copies, d in records]
-    write_file(directory, "desc.hex", desc_lines, "trigger_word lane copies onu_id start codewords last_length seed")
+    desc_lines = [f"{t:05x}_{trigger_lane:x}_{lane:x}_{flags:x}_{copies:02x}_{d.onu_id & 0x3FF:03x}_"
+                  f"{d.start & 0xFFFF:04x}_{d.codewords & 0x3FF:03x}_{d.last_length & 0xFF:02x}_{d.seed:015x}"
+                  for t, trigger_lane, lane, flags, copies, d in records]
+    write_file(directory, "desc.hex", desc_lines,
+               "trigger_word trigger_lane lane flags copies onu_id start codewords last_length seed")
 
     cfg_lines = [f"{k:x}_{lane:x}_{t:05x}_{f:x}_{l:x}_{d:08x}" for k, lane, t, f, l, d in case.cfg]
     write_file(directory, "cfg_in.hex", cfg_lines, "kind trigger_lane trigger_word first last data")
@@ -375,8 +384,10 @@ def emit(case, out_dir):
     flags = int(case.overload) | int(case.figures) << 1
     plan_values = [flags] + rx_lengths + [len(desc_lines), len(cfg_lines), len(resp_lines)]
     plan_values += out_lengths + hdr_lengths + [len(counters), len(reset_lines), case.drain]
+    plan_values += [case.inner_wanted, case.merged_wanted]
     write_file(directory, "plan.hex", [f"{v:08x}" for v in plan_values],
-               "flags rx_words[4] descriptors cfg_records responses out_words[4] header_events[4] counters resets drain")
+               "flags rx_words[4] descriptors cfg_records responses out_words[4] header_events[4] counters resets "
+               "drain inner_drop_markers merged_abort_markers")
 
     print(f"{case.name}: {max(rx_lengths)} words per lane, {len(desc_lines)} descriptors, "
           f"{total_codewords} codewords, {sum(out_lengths)} output words, {sum(hdr_lengths)} header events")
@@ -613,31 +624,46 @@ def run_lane_reset(seed):
     case = Case("lane_reset", seed, configs)
     case.startup()
     rng = case.rng
-    hold = 24
-    end = 700 + 300 * LANES + 300
+    second = 700 + 300 * LANES
+    end = second + 300 * LANES + 300
 
     def traffic(plan, until):
         while plan.word < until:
             placement = plan.burst(codewords=2, errors=[rng.randint(0, 16), rng.randint(0, 16)])
             plan.offer(placement)
 
-    for plan in case.lanes:
+    def cut(plan, hold, stop):
         lane = plan.lane
-        traffic(plan, 400 + 300 * lane)
 
         # Cut a burst in its third codeword
         cut_burst = plan.burst(codewords=5, errors=[rng.randint(0, 16) for _ in range(5)])
         plan.offer(cut_burst)
         trigger = cut_burst.delimiter_word + 1 + 2 * 62 + rng.randint(15, 45)
-        stop = lane == 3
         case.resets.append((1, lane, trigger, hold, stop))
         plan.resets.append(LaneReset(trigger + 1, trigger + hold + 1))
 
         # A descriptor queued before the reset and one offered during it, both retired
         plan.offer_silent(trigger + 120, lead=150)
-        if stop:
+        if stop == 1:
             plan.stops.append((trigger + 6, 60))
-        offer_word = plan.reserve(trigger + 12, trigger + 10, trigger + 14, 2)
+        if stop == 2:
+            plan.stops.append((trigger, 60))
+
+            # Six more while the clock is stopped, timed by another lane
+            other = case.lanes[1 if lane == 0 else 0]
+            moment = plan.global_word(trigger) + 30
+            offer_global = case.reserve(moment, moment - 4, moment + 10, 4)
+            offer_word = plan.local_word(offer_global)
+            stalled = model.Descriptor(offer_word, rng.randrange(1024), 30, 1, 40, rng.getrandbits(58))
+            for copy in range(6):
+                plan.descriptors.append(dict(descriptor=stalled, copies=6, at_once=True,
+                                             trigger=other.local_word(offer_global) if copy == 0 else None,
+                                             trigger_lane=other.lane))
+                plan.retire_words.append(offer_word)
+        if hold < 12:
+            offer_word = plan.reserve(trigger + 2, trigger + 2, trigger + 3, 2)
+        else:
+            offer_word = plan.reserve(trigger + 12, trigger + 10, trigger + 14, 2)
         during = model.Descriptor(offer_word, rng.randrange(1024), 30, 1, 40, 5)
         plan.add_descriptor(during, offer_word, 1, offer_word)
 
@@ -652,6 +678,19 @@ def run_lane_reset(seed):
             plan.descriptors.append(dict(descriptor=d, trigger=release if copy == 0 else None, copies=48))
         plan.retire_words += [after.delimiter_word] * 4
         case.counter_modes[(lane, 0x11)] = 1
+
+    # Each lane alone, lane 3 with its clock stopped during the reset
+    for plan in case.lanes:
+        traffic(plan, 400 + 300 * plan.lane)
+        cut(plan, 24, 1 if plan.lane == 3 else 0)
+
+    # Again, lanes 0 and 2 with the shortest pulse, lanes 1 and 3 with the clock stopped first
+    for plan in case.lanes:
+        traffic(plan, second + 300 * plan.lane)
+        if plan.lane % 2 == 0:
+            cut(plan, 5, 0)
+        else:
+            cut(plan, 24, 2)
 
     # Traffic on every lane until the last reset is over
     for plan in case.lanes:
@@ -725,6 +764,74 @@ def run_overload(seed, words):
             plan.offer(placement, lead=rng.randrange(12, 60))
         for address in range(0x15, 0x1A):
             case.counter_modes[(plan.lane, address)] = 1
+    return case
+
+
+def run_drop_markers(seed, rounds, storm=400):
+    configs = lane_configs(tolerance=4)
+    case = Case("drop_markers", seed, configs)
+    case.overload = True
+    case.merged_wanted = 1
+    case.link_width = 1
+    case.startup()
+    rng = case.rng
+    earliest = [0] * LANES
+
+    # Short bursts with no guard fill the slots, so the first codeword of the
+    # long burst after them is often dropped. One lane a round is then reset
+    # early in the second codeword, and a drop marker still waiting behind
+    # older codewords must merge into the abort marker.
+    for index in range(rounds):
+        cut_lane = index % LANES
+        for plan in case.lanes:
+            storm_end = plan.word + storm
+            while plan.word < storm_end:
+                placement = plan.burst(codewords=1, last_length=rng.choice([36, 36, 40]),
+                                       errors=[rng.randint(0, 16)], gap=rng.randint(0, 8))
+                plan.offer(placement, lead=rng.randrange(12, 60), lo=earliest[plan.lane])
+            long_burst = plan.burst(codewords=5, last_length=40, errors=[rng.randint(0, 16) for _ in range(5)],
+                                    gap=rng.randint(0, 8))
+            plan.offer(long_burst, lead=rng.randrange(12, 60))
+            if plan.lane == cut_lane:
+                hold = 24
+                trigger = long_burst.delimiter_word + 1 + 62 + rng.randint(4, 20)
+                case.resets.append((1, plan.lane, trigger, hold, 0))
+                plan.resets.append(LaneReset(trigger + 1, trigger + hold + 1))
+                plan.line.add_idle_words(trigger + hold + 40 - plan.word)
+                earliest[plan.lane] = trigger + hold + 12
+            else:
+                plan.idle_words(rng.randint(20, 60))
+    for plan in case.lanes:
+        for address in range(0x15, 0x1A):
+            case.counter_modes[(plan.lane, address)] = 1
+    return case
+
+
+def run_solver_queue(seed, rounds, skews=(2, 3, 4)):
+    case = Case("solver_queue", seed, lane_configs())
+    case.startup()
+    rng = case.rng
+    start = max(plan.word for plan in case.lanes) + 20
+
+    # Two lanes end a full codeword together, so the solver runs one and
+    # holds the other. A third lane ends its own full codeword a few words
+    # later and waits about one solve, so its short last codeword reaches the
+    # syndrome queue close to the cycle in which the solver takes the head.
+    for index in range(rounds):
+        subject = index % LANES
+        others = [n for n in range(LANES) if n != subject]
+        idle_lane = others[(index // LANES) % 3]
+        codewords = 3 if index % 7 == 6 else 2
+        for plan in case.lanes:
+            if plan.lane == idle_lane:
+                continue
+            shift = rng.choice(skews) if plan.lane == subject else 0
+            plan.line.add_idle_words(max(0, start + shift - plan.word))
+            last = rng.randint(33, 40)
+            errors = [rng.randint(0, 16) for _ in range(codewords - 1)] + [rng.randint(0, 8)]
+            placement = plan.burst(codewords=codewords, last_length=last, errors=errors, gap=rng.randint(0, 31))
+            plan.offer(placement, lead=rng.randrange(24, 80))
+        start = max(plan.word for plan in case.lanes) + GUARD_BITS // 32 + 2
     return case
 
 
@@ -824,6 +931,27 @@ def run_config(seed):
         placement = lane3.burst(codewords=2, errors=[rng.randint(0, 16), rng.randint(0, 16)])
         lane3.offer(placement)
     case.read(3, 0x10, None, trigger_lane=3, trigger=lane3.word - 100)
+
+    # Disable every lane, offer eight descriptors to each, then enable again
+    quiet = max(plan.word for plan in case.lanes) + 40
+    for plan in case.lanes:
+        case.write(plan.lane, 0x00, 0, trigger=quiet)
+        plan.change(quiet + 20, enable=False)
+    for plan in case.lanes:
+        plan.line.add_idle_words(max(0, quiet + 160 - plan.word))
+        offer_word = plan.reserve(quiet + 40 + 8 * plan.lane, quiet + 30, quiet + 90, 4)
+        d = model.Descriptor(offer_word, rng.randrange(1024), 30, 1, 40, rng.getrandbits(58))
+        for copy in range(8):
+            plan.descriptors.append(dict(descriptor=d, trigger=offer_word if copy == 0 else None, copies=8,
+                                         at_once=True))
+            plan.retire_words.append(offer_word)
+    for plan in case.lanes:
+        case.write(plan.lane, 0x00, 1, trigger=quiet + 100)
+        plan.change(quiet + 120, enable=True)
+    for plan in case.lanes:
+        placement = plan.burst(codewords=2, last_length=rng.randint(40, FULL), errors=[rng.randint(0, 16), 5],
+                               delimiter=case.registers.get((plan.lane, 0x01), plan.config.pattern))
+        plan.offer(placement, lo=quiet + 130)
     return case
 
 
@@ -833,6 +961,7 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--workload-words", type=int, default=5000)
     parser.add_argument("--overload-words", type=int, default=1500)
+    parser.add_argument("--solver-rounds", type=int, default=100)
     args = parser.parse_args()
 
     builders = {
@@ -846,6 +975,8 @@ def main():
         "core_reset": lambda: run_core_reset(108),
         "overload": lambda: run_overload(109, args.overload_words),
         "config": lambda: run_config(110),
+        "solver_queue": lambda: run_solver_queue(111, args.solver_rounds),
+        "drop_markers": lambda: run_drop_markers(116, 12),
     }
     out_dir = pathlib.Path(args.out)
     for name in args.runs:

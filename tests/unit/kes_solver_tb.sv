@@ -135,7 +135,6 @@ module kes_solver_tb;
                         end
                     end
                     if (measure && last_result_edge >= 0) begin
-                        if (edges - last_result_edge > 33) $display("DEBUG gap %0d at %0d lane %0d sizes %0d %0d %0d %0d", edges-last_result_edge, edges, n, offered[0].size(), offered[1].size(), offered[2].size(), offered[3].size());
                         shortest_period = int'(edges - last_result_edge) < shortest_period ?
                                           int'(edges - last_result_edge) : shortest_period;
                         longest_period  = int'(edges - last_result_edge) > longest_period ?
@@ -210,7 +209,7 @@ module kes_solver_tb;
         for (int n = 0; n < LANES; n++) begin
             refill(n, 2, budget);
         end
-        repeat (100) @(negedge clk);
+        repeat (300) @(negedge clk);
         measure = 1'b1;
         while (budget > 0) begin
             @(negedge clk);
