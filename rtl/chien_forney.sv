@@ -123,6 +123,9 @@ module chien_forney
     end
 
     // Step the scale through beta^0..beta^16, then beta^32..beta^47
+    // The solver's omega is the high half of Lambda(x)S(x), so an error value is
+    // x^32 omega(x) / Lambda_odd(x). Omega_i is scaled by beta^(32+i) to fold the
+    // x^32 into the search registers.
     always_ff @(posedge clk) begin
         if (hold_state == HOLD_POWER) begin
             scale <= 8'h01;
@@ -147,8 +150,15 @@ module chien_forney
         .gated_clk   (hold_clk)
     );
 
+    // Select on the registered state so that kes_valid, which arrives from the
+    // solver at the far end of a long wire, drives only the gate enable.
     always_ff @(posedge hold_clk) begin
-        if (hold_load) begin
+        if (hold_rotate) begin
+            for (int k = 0; k < TERMS - 1; k++) begin
+                hold_ring[k] <= hold_ring[k+1];
+            end
+            hold_ring[TERMS-1] <= gf_mul(hold_ring[0], scale);
+        end else begin
             for (int i = 0; i < LAMBDA_TERMS; i++) begin
                 hold_ring[i] <= kes_lambda[8*i +: 8];
             end
@@ -156,11 +166,6 @@ module chien_forney
                 hold_ring[LAMBDA_TERMS + i] <= kes_omega[8*i +: 8];
             end
             hold_tag <= kes_tag;
-        end else begin
-            for (int k = 0; k < TERMS - 1; k++) begin
-                hold_ring[k] <= hold_ring[k+1];
-            end
-            hold_ring[TERMS-1] <= gf_mul(hold_ring[0], scale);
         end
     end
 
@@ -195,8 +200,7 @@ module chien_forney
     logic [7:0]            search_length;
     logic                  search_buffer;
 
-    assign search_last = ({1'b0, search_position} + 9'(WIDTH)) >= {1'b0, search_length};
-    assign copy        = (hold_state == HOLD_READY) && (!searching || search_last) && (list_state[write_select] == LIST_FREE);
+    assign copy = (hold_state == HOLD_READY) && (!searching || search_last) && (list_state[write_select] == LIST_FREE);
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
@@ -210,13 +214,16 @@ module chien_forney
         end
     end
 
+    // Flag the last step one cycle ahead
     always_ff @(posedge clk) begin
         if (copy) begin
             search_position <= 8'd0;
             search_length   <= hold_length;
             search_buffer   <= write_select;
+            search_last     <= (9'(WIDTH) >= {1'b0, hold_length});
         end else if (searching) begin
             search_position <= search_position + 8'(WIDTH);
+            search_last     <= ({1'b0, search_position} + 9'(2 * WIDTH)) >= {1'b0, search_length};
         end
     end
 
@@ -232,11 +239,17 @@ module chien_forney
         .gated_clk   (work_clk)
     );
 
+    // Load on any edge that is not a search step. The select comes straight
+    // from registers because it fans out to every search register bit.
+    logic work_load;
+
+    assign work_load = !searching || search_last;
+
     for (genvar i = 0; i < LAMBDA_TERMS; i++) begin : g_lambda
         localparam logic [7:0] STEP = gf_alpha_power(i * WIDTH);
 
         always_ff @(posedge work_clk) begin
-            work_lambda[i] <= copy ? hold_ring[i] : gf_mul(work_lambda[i], STEP);
+            work_lambda[i] <= work_load ? hold_ring[i] : gf_mul(work_lambda[i], STEP);
         end
     end
 
@@ -244,7 +257,7 @@ module chien_forney
         localparam logic [7:0] STEP = gf_alpha_power((RS_PARITY + i) * WIDTH);
 
         always_ff @(posedge work_clk) begin
-            work_omega[i] <= copy ? hold_ring[LAMBDA_TERMS + i] : gf_mul(work_omega[i], STEP);
+            work_omega[i] <= work_load ? hold_ring[LAMBDA_TERMS + i] : gf_mul(work_omega[i], STEP);
         end
     end
 
@@ -375,14 +388,56 @@ module chien_forney
         overflow_next = overflow;
     end
 
-    always_ff @(posedge clk) begin
-        if (second_valid) begin
-            for (int w = 0; w < WIDTH; w++) begin
-                if (slot_write[w]) begin
-                    entry_position[second_buffer][slot_index[w][3:0]] <= second_position + 8'(w);
-                    entry_value[second_buffer][slot_index[w][3:0]]    <= gf_mul(second_omega[w], second_inverse[w]);
+    // Select the source of each list entry
+    logic [7:0] error_value    [WIDTH];
+    logic [7:0] write_position [RS_T];
+    logic [7:0] write_value    [RS_T];
+    logic       write_entry    [RS_T];
+
+    for (genvar w = 0; w < WIDTH; w++) begin : g_value
+        assign error_value[w] = gf_mul(second_omega[w], second_inverse[w]);
+    end
+
+    always_comb begin
+        for (int k = 0; k < RS_T; k++) begin
+            write_entry[k]    = 1'b0;
+            write_position[k] = second_position;
+            write_value[k]    = error_value[0];
+            for (int w = 1; w < WIDTH; w++) begin
+                if (slot_write[w] && (slot_index[w][3:0] == 4'(k))) begin
+                    write_position[k] = second_position + 8'(w);
+                    write_value[k]    = error_value[w];
                 end
             end
+            for (int w = 0; w < WIDTH; w++) begin
+                if (slot_write[w] && (slot_index[w][3:0] == 4'(k))) begin
+                    write_entry[k] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Clock each list entry only when it is written
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+        for (genvar k = 0; k < RS_T; k++) begin : g_entry
+            logic       entry_clk;
+            logic [7:0] stored_position;
+            logic [7:0] stored_value;
+
+            clock_gate entry_gate (
+                .clk         (clk),
+                .enable      (second_valid && (second_buffer == 1'(b)) && write_entry[k]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                stored_position <= write_position[k];
+                stored_value    <= write_value[k];
+            end
+
+            assign entry_position[b][k] = stored_position;
+            assign entry_value[b][k]    = stored_value;
         end
     end
 

@@ -26,7 +26,7 @@ module kes_solver
 );
 
     localparam int ELEMENTS   = 3 * RS_T + 1;
-    localparam int GROUP_SIZE = 10;
+    localparam int GROUP_SIZE = 5;
     localparam int GROUPS     = (ELEMENTS + GROUP_SIZE - 1) / GROUP_SIZE;
     localparam int ROUNDS     = RS_PARITY;
 
@@ -179,7 +179,7 @@ module kes_solver
 
     // Broadcast copies of the discrepancy and gamma
     // Each group of elements has its own registers so that no copy drives more
-    // than GROUP_SIZE multipliers. The keep attribute stops synthesis from
+    // than GROUP_SIZE elements. The keep attribute stops synthesis from
     // merging the copies back into one register.
     logic [7:0] delta [ELEMENTS];
     /* verilator lint_off UNUSEDSIGNAL */
@@ -191,21 +191,26 @@ module kes_solver
     logic [6:0] degree_balance;
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_broadcast
-        assign swap[g] = (discrepancy[g] != 8'h00) && !degree_balance[6];
+        logic [7:0] discrepancy_copy;
+        logic [7:0] gamma_copy;
 
         (* keep *)
         always_ff @(posedge element_clk) begin
-            discrepancy[g] <= delta_next[0];
+            discrepancy_copy <= delta_next[0];
         end
 
         (* keep *)
         always_ff @(posedge element_clk) begin
             if (element_load) begin
-                gamma[g] <= 8'h01;
+                gamma_copy <= 8'h01;
             end else if (swap[g]) begin
-                gamma[g] <= discrepancy[g];
+                gamma_copy <= discrepancy_copy;
             end
         end
+
+        assign discrepancy[g] = discrepancy_copy;
+        assign gamma[g]       = gamma_copy;
+        assign swap[g]        = (discrepancy_copy != 8'h00) && !degree_balance[6];
     end
 
     // Track the length difference k
@@ -243,6 +248,8 @@ module kes_solver
     end
 
     // Register the result toward the lanes
+    // Omega is taken from elements 0..15, which hold coefficients 32..47 of
+    // Lambda(x)S(x), not the textbook evaluator.
     logic result_clk;
 
     clock_gate result_gate (

@@ -84,6 +84,9 @@ module rs_syndrome
     end
 
     // Select the two bytes of this step
+    // A word that arrives with no codeword open starts a new one. The restart
+    // is taken from codeword_open rather than pay_first because it selects all
+    // 256 accumulator bits.
     logic        step_enable;
     logic [15:0] step_data;
     logic        step_single;
@@ -92,7 +95,7 @@ module rs_syndrome
     assign step_enable  = word_accept || half_pending;
     assign step_data    = half_pending ? half_data : pay_data[31:16];
     assign step_single  = half_pending ? half_single : (pay_bytes == 3'd1);
-    assign step_restart = !half_pending && pay_first;
+    assign step_restart = !half_pending && !codeword_open;
 
     // Gate the accumulator clock
     logic accumulator_clk;

@@ -13,8 +13,10 @@ failures=0
 # Lint each unit with the package and the clock gate
 for module in rs_syndrome kes_pe kes_solver chien_forney; do
     echo "== lint $module"
+    extra=""
+    [ $module = kes_solver ] && extra=$rtl/kes_pe.sv
     if verilator --lint-only -Wall --top-module $module \
-            $rtl/fec_pkg.sv $model/ICGx1_ASAP7_75t_L.v $rtl/clock_gate.sv $rtl/kes_pe.sv $rtl/$module.sv \
+            $rtl/fec_pkg.sv $model/ICGx1_ASAP7_75t_L.v $rtl/clock_gate.sv $extra $rtl/$module.sv \
             > "$build/lint_$module.log" 2>&1; then
         echo "   clean"
     else
@@ -27,12 +29,14 @@ sources="$rtl/fec_pkg.sv $model/ICGx1_ASAP7_75t_L.v $rtl/clock_gate.sv $rtl/rs_s
          $rtl/kes_pe.sv $rtl/kes_solver.sv $rtl/chien_forney.sv $unit/rs_bench_pkg.sv"
 
 # Build one bench, with optional parameter overrides
+# Loops are left rolled because unrolling the bench's own decoder model makes
+# C++ files of hundreds of megabytes.
 build_bench() {
     local bench=$1
     local name=$2
     shift 2
     echo "== build $name"
-    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --unroll-count 8 \
             --top-module $bench -Mdir "$build/$name" -o $name "$@" \
             $sources "$unit/$bench.sv" > "$build/$name.build.log" 2>&1; then
         echo "   build failed, see $build/$name.build.log"
