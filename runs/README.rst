@@ -1,0 +1,39 @@
+Run records
+===========
+
+Each run that decided something has a record in this folder, failed runs
+included. Slack figures are at the slow corner (SS, 0.63 V, 100 C) in mode
+``func`` with 5% OCV and 30 ps setup uncertainty, from estimated placement
+parasitics unless a record says otherwise. Figures that depend on the SRAM
+macro's timing rest on its typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - 01 first synthesis
+     - 3ec48e5
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 118,901 cells flat, 20,000 um2
+   * - 02 first placement
+     - 3ec48e5
+     - placement
+     - -97.7
+     - -2,517
+     - -15.2 (ideal clocks)
+     - not routed
+     - not routed
+     - 127,588 cells, 311.04 x 155.52 um die, 48.5%
