@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 DESIGN := bettong_fec
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/flow
@@ -82,9 +82,21 @@ check-fault: $(PLACED_ODB)
 early: $(PLACED_ODB)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_ODB)
 
-ci: check check-fault early
+# Sign-off of the RTL and its testbench, mutants included
+function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Continuous integration: the testbench and mutants, then the flow through
+# placement with its checks
+ci: function check check-fault early
 
 clean:
 	rm -rf $(FLOW_DIR)
 
-.PHONY: synth check check-fault early ci clean
+.PHONY: synth check check-fault early function ci clean
+
+# Shift a pattern through every scan chain of the placed netlist
+scan-sim: $(PLACED_ODB)
+	tests/scan/run_scan_sim.sh $(PLACED_ODB) $(REPORT_DIR)/4_place_scan_chains.rpt
+
+.PHONY: scan-sim

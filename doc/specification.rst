@@ -290,6 +290,75 @@ Sizing
 ------
 
 The correction width W, the positions per cycle of the Chien and Forney pass,
-is the sizing parameter. It may be set from 2 to 4 after the first synthesis
-to come nearest 53,000 cells. If the design is above 53,000 cells at W = 2, W
-stays at 2 and the planned size is corrected here with the per-unit figures.
+is the sizing parameter, allowed from 2 to 4. The first synthesis gave about
+118,000 cells in the flat netlist at W = 2, against a first estimate of
+65,400 and the customer's figure of about 53,000. W therefore stays at 2, and
+the planned size is corrected to the synthesized figures below. Nothing was
+removed from the function to reach a size, and nothing was added.
+
+.. list-table:: Planned size by unit, W = 2 (run 01, cells before flattening)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells in all
+     - First estimate
+   * - ``chien_forney``
+     - 4
+     - 30,119
+     - 16,000
+   * - ``kes_solver`` with 49 ``kes_pe``
+     - 1
+     - 22,285
+     - 15,000
+   * - ``rs_syndrome``
+     - 4
+     - 17,424
+     - 8,000
+   * - ``delim_search``
+     - 4
+     - 11,584
+     - 7,200
+   * - ``cfg_unit``
+     - 1
+     - 7,674
+     - 2,500
+   * - ``slot_buffer`` with its SRAM wrappers
+     - 4
+     - 8,976
+     - 2,400
+   * - ``lane_out``
+     - 4
+     - 6,071
+     - 2,400
+   * - ``rx_fifo``
+     - 4
+     - 5,764
+     - 2,800
+   * - ``desc_queue``
+     - 1
+     - 5,738
+     - 2,000
+   * - ``burst_ctrl``, ``burst_align``, ``descrambler``, ``hdr_check``
+     - 4 each
+     - 8,284
+     - 6,800
+   * - ``bus_stage``
+     - 1
+     - 518
+     - 300
+   * - Lane and top glue, synchronizers, clock gates
+     - 
+     - 670
+     - 
+   * - Total
+     - 
+     - 125,107
+     - 65,400
+
+The solver's processing elements, the syndrome units and the correctors hold
+most of the difference. Their GF(2^8) multipliers, about 80 gates each in
+ASAP7's two-input cells, and the 16,000 flops of register state that the plan
+itself requires (syndrome queues, locator buffers, error lists, counters and
+descriptor queues) were underestimated by the plan. The outline is sized from
+these figures.
