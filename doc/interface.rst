@@ -81,7 +81,9 @@ assertion until the first ``core_clk`` cycle after the lane has left reset. A
 burst that lane n is receiving ends: its partial codeword is discarded and
 counted in CODEWORDS_DROPPED, and the corrected-data stream closes the burst
 with an abort marker word (see below). Codewords already complete are still
-corrected and delivered. While lane n is in reset, descriptors for lane n are
+corrected and delivered. A reset that comes after the delimiter but before the
+header word leaves no header event and no marker. While lane n is in reset,
+descriptors for lane n are
 still accepted and are retired at once as missed, so ``desc_ready[n]`` stays
 high. Lane n's configuration and counters keep their values. The other lanes,
 the solver and the bus are not disturbed. The lane's word count restarts at 0
@@ -248,7 +250,8 @@ Header stream
      - High for one cycle per header event.
    * - ``hdr<n>_data[31:0]``
      - out
-     - The descrambled header as received, uncorrected. 0 for a missed event.
+     - The descrambled header as received, uncorrected. 0 for a missed event,
+       where ``hdr<n>_hec_ok`` and ``hdr<n>_onu_match`` are 0 too.
    * - ``hdr<n>_hec_ok``
      - out
      - The HEC is correct.
@@ -327,8 +330,9 @@ idle cycles between them.
 
 A marker word has ``out<n>_bytes`` = 0, ``out<n>_data`` = 0 and
 ``out<n>_eoc`` = 1, and carries ``out<n>_sob`` or ``out<n>_eob`` where it is
-the burst's first or last word. Consecutive dropped codewords give one marker.
-A dropped codeword followed by an abort gives one abort marker.
+the burst's first or last word. Consecutive dropped codewords of one burst
+give one marker. A drop marker that is still waiting when the burst is aborted
+becomes the abort marker; one already delivered stays a drop marker.
 
 Configuration
 -------------
@@ -363,8 +367,9 @@ A request packet starts with a command word. Bits 31 to 30 are the opcode
 register address. Bits 27 to 8 are ignored. A write packet has two words, the
 command and the data. A read packet is the command alone, with both flags set.
 Every accepted packet gets a two-word response: the command word, then the
-register's value (for a write, its value after the write). A register that does
-not exist reads as 0 and ignores writes.
+register's value (for a write, its value after the write). The command word
+is echoed exactly as received, ignored bits included. A register that does not
+exist reads as 0 and ignores writes, and unused bits of a register read as 0.
 
 A word with ``cfg_in_first`` starts a packet and drops any packet that was not
 complete. A packet of the wrong length or with opcode 0 or 3 is dropped
