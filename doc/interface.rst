@@ -83,9 +83,8 @@ counted in CODEWORDS_DROPPED, and the corrected-data stream closes the burst
 with an abort marker word (see below). Codewords already complete are still
 corrected and delivered. A reset that comes after the delimiter but before the
 header word leaves no header event and no marker. While lane n is in reset,
-descriptors for lane n are
-still accepted and are retired at once as missed, so ``desc_ready[n]`` stays
-high. Lane n's configuration and counters keep their values. The other lanes,
+descriptors for lane n are still accepted and are retired at once as missed,
+so ``desc_ready[n]`` stays high. Lane n's configuration and counters keep their values. The other lanes,
 the solver and the bus are not disturbed. The lane's word count restarts at 0
 when the lane leaves reset.
 
