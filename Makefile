@@ -100,3 +100,5 @@ scan-sim: $(PLACED_ODB)
 	tests/scan/run_scan_sim.sh $(PLACED_ODB) $(REPORT_DIR)/4_place_scan_chains.rpt
 
 .PHONY: scan-sim
+-include flow/route.mk
+include flow/own.mk

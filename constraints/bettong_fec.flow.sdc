@@ -14,7 +14,6 @@ set_input_delay {*}$core -max [expr {$core_period / 5}] [get_ports {scan_en test
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # The enables are static in functional operation and change only around
-# shifting, which runs at 100 MHz. They are timed here over ten core periods,
-# and at sign-off in mode shift at 10 ns.
-set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
-set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+# shifting, which runs at 100 MHz. They are bounded here by the shift period,
+# into the rx domains as well, and timed at sign-off in mode shift at 10 ns.
+set_max_delay 10000 -from [get_ports {scan_en test_mode}]

@@ -47,6 +47,60 @@ switch -- $fault {
         $moved setLocation [$target xMin] [$target yMin]
         puts "check: fault put in, [$moved getName] moved onto [[lindex $macros 1] getName]"
     }
+    scan_si_moved {
+        set moved ""
+        set target ""
+        foreach inst [$block getInsts] {
+            if {![string match SDF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {$moved eq "" && [string match u_lane1.u_fifo.entries* [$inst getName]]} {
+                set moved $inst
+            }
+            if {$target eq "" && [string match u_kes.* [$inst getName]]} {
+                set target $inst
+            }
+        }
+        set si [$moved findITerm SI]
+        [$si getNet] setDoNotTouch 0
+        $si disconnect
+        $si connect [[$target findITerm QN] getNet]
+        puts "check: fault put in, SI of [$moved getName] moved to the QN of [$target getName]"
+    }
+    scan_end_first_stage - scan_domain_mixed {
+        set pattern [expr {$fault eq "scan_end_first_stage" ? "*write_pointer_sync.meta*" : "u_lane0.u_fifo.entries*"}]
+        set moved ""
+        foreach inst [$block getInsts] {
+            if {[string match SDF* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+                set moved $inst
+                break
+            }
+        }
+
+        # Close the chain over the moved flop
+        set before [[$moved findITerm SI] getNet]
+        set after [[$moved findITerm QN] getNet]
+        foreach iterm [$after getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                $iterm disconnect
+                $iterm connect $before
+            }
+        }
+        [$moved findITerm SI] disconnect
+
+        # Hang it between the last flop of chain 0 and scan_out[0]
+        set port_net [[$block findBTerm "scan_out\[0\]"] getNet]
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set input [[$iterm getInst] findITerm A]
+            }
+        }
+        set last [$input getNet]
+        $input disconnect
+        $input connect $after
+        [$moved findITerm SI] connect $last
+        puts "check: fault put in, [$moved getName] moved to the end of chain 0"
+    }
     pin_side {
         set box [[lindex [[$block findBTerm desc_valid] getBPins] 0] getBBox]
         set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -324,6 +378,187 @@ foreach inst [$block getInsts] {
 }
 verdict scan/flops [expr {$scan_count > 0 && ![llength $plain] && ![llength $loose_enable]}] \
     "$scan_count scan flops, $reset_count reset_sync flops, [llength $plain] other storage cells [first_few $plain], [llength $loose_enable] without SE"
+
+# Scan chains
+# Each chain is walked from scan_in[i] through buffers and inverters to the
+# SI pin that it feeds, and on from that flop's QN, until it reaches
+# scan_out[i]. Chains 0 to 11 shift on core_clk and chain 12 + n on rx<n>_clk.
+proc chain_clock {net} {
+    global chain_clock_memo
+    if {$net eq "NULL"} {
+        return unknown
+    }
+    if {[info exists chain_clock_memo($net)]} {
+        return $chain_clock_memo($net)
+    }
+    set root unknown
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set root [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {$root ne "unknown" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set root [chain_clock [[$inst findITerm CLK] getNet]]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set root [chain_clock [[$inst findITerm A] getNet]]
+        }
+    }
+    set chain_clock_memo($net) $root
+    return $root
+}
+
+# Collect the clocks whose registers reach a data net
+proc cone_clocks {net} {
+    global cone_memo
+    if {$net eq "NULL"} {
+        return {}
+    }
+    if {[info exists cone_memo($net)]} {
+        return $cone_memo($net)
+    }
+    set cone_memo($net) {}
+    set clocks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            foreach pin [$inst getITerms] {
+                if {[string match -nocase *clk* [[$pin getMTerm] getName]]} {
+                    lappend clocks [chain_clock [$pin getNet]]
+                }
+            }
+        } elseif {[$inst findITerm CLK] ne "NULL"} {
+            lappend clocks [chain_clock [[$inst findITerm CLK] getNet]]
+        } else {
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal]} {
+                    set clocks [concat $clocks [cone_clocks [$pin getNet]]]
+                }
+            }
+        }
+    }
+    set cone_memo($net) [lsort -unique $clocks]
+    return $cone_memo($net)
+}
+
+# Find the SI pins and ports that a net reaches through buffers and inverters
+proc scan_loads {net} {
+    set pins {}
+    set ports {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* $master] && $pin eq "SI"} {
+                lappend pins $iterm
+            } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return [list $pins $ports]
+}
+
+set chain_faults {}
+set domain_faults {}
+set end_faults {}
+set on_chain [dict create]
+set lengths [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set expected [expr {$chain < 12 ? "core_clk" : "rx[expr {$chain - 12}]_clk"}]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    if {$net eq "NULL"} {
+        lappend chain_faults "scan_in\[$chain\] is not connected"
+        continue
+    }
+    set length 0
+    set last ""
+    set clocks {}
+    while 1 {
+        lassign [scan_loads $net] pins ports
+        if {[llength $pins] > 1} {
+            lappend chain_faults "chain $chain forks after [llength $pins] SI pins at flop $length"
+            break
+        }
+        if {![llength $pins]} {
+            if {"scan_out\[$chain\]" ni $ports} {
+                lappend chain_faults "chain $chain stops after $length flops without reaching scan_out\[$chain\]"
+            }
+            break
+        }
+        set last [[lindex $pins 0] getInst]
+        if {[dict exists $on_chain $last]} {
+            lappend chain_faults "[$last getName] is on chains [dict get $on_chain $last] and $chain"
+            break
+        }
+        dict set on_chain $last $chain
+        incr length
+        lappend clocks [chain_clock [[$last findITerm CLK] getNet]]
+        set net [[$last findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend chain_faults "chain $chain stops at [$last getName], whose QN is not connected"
+            break
+        }
+    }
+    dict set lengths $chain $length
+    set clocks [lsort -unique $clocks]
+    if {$length && $clocks ne [list $expected]} {
+        lappend domain_faults "chain $chain shifts on [join $clocks {, }], not $expected"
+    }
+    if {$last ne ""} {
+        set sources [cone_clocks [[$last findITerm D] getNet]]
+        set own [chain_clock [[$last findITerm CLK] getNet]]
+        if {[llength [lsearch -all -inline -not -exact $sources $own]]} {
+            lappend end_faults "chain $chain ends on [$last getName], which captures from [join $sources {, }]"
+        }
+    }
+}
+set missing [expr {$scan_count - [dict size $on_chain]}]
+if {$missing} {
+    lappend chain_faults "$missing scan flops on no chain"
+}
+verdict chains/connected [expr {![llength $chain_faults]}] \
+    "[dict size $on_chain] of $scan_count scan flops on 16 chains, [llength $chain_faults] faults [first_few $chain_faults]"
+verdict chains/domains [expr {![llength $domain_faults]}] "[llength $domain_faults] faults [first_few $domain_faults]"
+verdict chains/ends [expr {![llength $end_faults]}] \
+    "[llength $end_faults] chains end on a flop that captures from another clock [first_few $end_faults]"
+
+# Balance the lengths in each group
+# The core chains share one clock and must differ by at most one flop. Each rx
+# chain holds its whole domain, and the four lanes must match to within one flop too.
+set balance_faults {}
+foreach group {core rx} chains {{0 1 2 3 4 5 6 7 8 9 10 11} {12 13 14 15}} {
+    set group_lengths [lmap chain $chains {dict get $lengths $chain}]
+    set spread [expr {[tcl::mathfunc::max {*}$group_lengths] - [tcl::mathfunc::min {*}$group_lengths]}]
+    if {$spread > 1} {
+        lappend balance_faults "$group chains differ by $spread flops"
+    }
+}
+verdict chains/balance [expr {![llength $balance_faults]}] \
+    "lengths [join [dict values $lengths] { }], [llength $balance_faults] faults [first_few $balance_faults]"
 
 # Supply connections
 set floating {}

@@ -155,16 +155,26 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 step_done "repair_timing"
 
-# Join the scan pins again and buffer scan_en
+# Join SE to scan_en and stitch the chains
+# The SI pins stay parked, because the stitching links each one to the QN of
+# its neighbour by location and removes the shared tie net.
 foreach entry $parked {
     lassign $entry inst_name pin net_name
-    [[$block findInst $inst_name] findITerm $pin] connect [$block findNet $net_name]
+    if {$pin eq "SE"} {
+        [[$block findInst $inst_name] findITerm $pin] connect [$block findNet $net_name]
+    }
 }
 if {$scan_tie ne "NULL"} {
-    $scan_tie setDoNotTouch 1
+    source [file join [file dirname [info script]] scan_stitch.tcl]
+    step_done "scan chains stitched"
 }
+
+# Buffer scan_en and the scan wires
+# Repair adds buffers after the last global_connect, so their supply pins
+# are joined here.
 estimate_parasitics -placement
 repair_design
+global_connect
 step_done "scan pins joined"
 
 # Legalize again
