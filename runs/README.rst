@@ -37,3 +37,12 @@ macro's timing rest on its typical-only view and are estimates.
      - not routed
      - not routed
      - 127,588 cells, 311.04 x 155.52 um die, 48.5%
+   * - 03 placement
+     - a878742
+     - placement, chains stitched
+     - -9.4
+     - -46.6
+     - -11.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 122,699 cells, 311.04 x 155.52 um die, 47.6%
