@@ -29,7 +29,7 @@ macro's timing rest on its typical-only view and are estimates.
      - n/a
      - 118,901 cells flat, 20,000 um2
    * - 02 first placement
-     - 3ec48e5
+     - 92fe730 (solver and corrector as they stood before a878742)
      - placement
      - -97.7
      - -2,517
