@@ -60,7 +60,7 @@ says so in the last column.
      - serious
      - ``desc_ready[3:0]``, one registered bit per lane. A lane in reset or
        disabled retires its descriptors at once as missed.
-     - ``windows``, ``lane_reset``
+     - ``config`` (eight descriptors to each disabled lane), ``lane_reset``
    * - 6
      - A core reset cuts framed transfers: bus frames lose beats and a cut
        configuration packet is parsed from its middle.
@@ -81,14 +81,15 @@ says so in the last column.
      - serious
      - Each lane's two facing pairs are stacked in a group about 26 um wide
        and 58 um tall.
-     - Floorplan run (``runs/``)
+     - Runs 02 and 03: four groups of 25.7 x 58.2 um
    * - 9
      - The die in the plan's first outline would be well above 50% when
        routed.
      - serious
      - The outline is sized from the scan-swapped netlist plus taps and 10%
        growth, and fixed at RTL freeze.
-     - Floorplan run (``runs/``), placed utilization
+     - Runs 02 and 03: placed utilization 47.6%; routed figure not yet
+       measured
    * - 10
      - The SRAMs obstruct M1 to M4, so M4 is not free for the bus over them.
      - minor
@@ -99,14 +100,14 @@ says so in the last column.
        second locator waiting for a busy corrector, which stalls the solver.
      - minor
      - A two-entry locator buffer per lane.
-     - ``short_codewords``, ``overload``
+     - ``short_codewords``, ``solver_queue``, ``overload``
    * - 12
      - The full-buffer fallback was contradictory: delivered uncorrected and
        lost.
      - minor
      - A full syndrome queue means delivery uncorrected in order (status 3).
        Full slots mean the codeword is dropped, counted and marked.
-     - ``overload``
+     - ``overload``, ``drop_markers``
    * - R1
      - A descriptor stalled by a full lane queue was stamped at acceptance, so
        its window came late and a good burst was counted as missed.
@@ -123,8 +124,9 @@ says so in the last column.
        assertion and release are both synchronous and timed. The readies are
        gated by that synchronous reset. The FIFO write pointer waits for the
        read side's reset.
-     - ``lane_reset``, ``core_reset``, timing of the reset paths in the
-       placement run
+     - ``lane_reset`` (including a reset asserted while ``rx<n>_clk`` is
+       stopped), ``core_reset``, and the reset registers timed as ordinary
+       ``core_clk`` paths in run 03
    * - R3
      - The plan did not say whether the header belongs to the first codeword.
        Under one reading every codeword boundary is four bytes late.
