@@ -64,7 +64,7 @@ check: $(PLACED_ODB)
 
 # Run the check on the placed database with one fault put in, and fail unless
 # the check that should catch that fault reports it
-CHECK_FAULTS := macro_moved:macros/legal pin_side:pins/sides
+CHECK_FAULTS := macro_moved:macros/legal pin_side:pins/sides scan_si_moved:chains/connected
 
 check-fault: $(PLACED_ODB)
 	@mkdir -p $(LOG_DIR)
@@ -100,5 +100,7 @@ scan-sim: $(PLACED_ODB)
 	tests/scan/run_scan_sim.sh $(PLACED_ODB) $(REPORT_DIR)/4_place_scan_chains.rpt
 
 .PHONY: scan-sim
+
+# Later stages and the project's own checks
 -include flow/route.mk
 include flow/own.mk

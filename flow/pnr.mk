@@ -19,7 +19,7 @@ endef
 # The power grid does not read the constraints, so they are left out of its stamp.
 $(eval $(call stage_stamp,floorplan,flow/floorplan.tcl flow/common.tcl $(SYNTH_NETLIST),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,pdn,flow/pdn.tcl flow/common.tcl $(FLOORPLAN_ODB),$(PNR_SETTINGS)))
-$(eval $(call stage_stamp,place,flow/place.tcl flow/common.tcl $(wildcard flow/scan_swap.tcl) $(filter %/bettong_fec.flow.sdc %/bettong_fec.common.sdc,$(SDC_FILES)) $(PDN_ODB),$(PNR_SETTINGS)))
+$(eval $(call stage_stamp,place,flow/place.tcl flow/common.tcl $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl) $(filter %/bettong_fec.flow.sdc %/bettong_fec.common.sdc %/bettong_fec.ports.sdc,$(SDC_FILES)) $(PDN_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,image,flow/image.tcl $(PLACED_ODB),$(PNR_SETTINGS)))
 
 # Stages
