@@ -265,6 +265,23 @@ def check_search(plan, words, result, base):
                                f"found at end position {burst.end_position}")
 
 
+def settings_near(plan, word, margin=6):
+    """Every (pattern, threshold) that can be in force within margin words of word, because a register
+    write lands a few words away from where the model applies it."""
+    config = plan.config
+    pattern, threshold = config.pattern, config.threshold
+    found = set()
+    for change_word, fields in sorted(plan.changes, key=lambda c: c[0]):
+        if change_word > word + margin:
+            break
+        if change_word >= word - margin:
+            found.add((pattern, threshold))
+        pattern = fields.get("pattern", pattern)
+        threshold = fields.get("threshold", threshold)
+    found.add((pattern, threshold))
+    return found
+
+
 def check_windows(plan, words, result, base, end):
     """No delimiter match near a window except the intended one, so a stamp that is off by a word or two
     cannot change the outcome."""
@@ -283,9 +300,7 @@ def check_windows(plan, words, result, base, end):
         for word in range(target - config.tolerance - 3, target + config.tolerance + 4):
             if word <= base or word >= min(end, len(words)) or word in inside or word in delimiters:
                 continue
-            for pattern, threshold in {(config.pattern, config.threshold)} | {
-                    (c.get("pattern", config.pattern), c.get("threshold", config.threshold))
-                    for _, c in plan.changes}:
+            for pattern, threshold in settings_near(plan, word):
                 if model.search(words[word - 1], words[word], pattern, threshold):
                     raise RuntimeError(f"{plan.case.name} lane {plan.lane}: stray delimiter match at word {word}")
 
@@ -543,6 +558,69 @@ def run_windows(seed):
     return case
 
 
+def pick_mismatches(rng, weight, score, forbidden=(), tries=300):
+    """Best of a few random sets of weight window bits (bit 0 last on the line) under score."""
+    allowed = [bit for bit in range(32) if bit not in forbidden]
+    best, best_score = None, None
+    for attempt in range(tries):
+        bits = frozenset(rng.sample(allowed, weight))
+        value = score(bits)
+        if best is None or value > best_score:
+            best, best_score = bits, value
+    return best
+
+
+def mask_of(bits):
+    return sum(1 << bit for bit in bits)
+
+
+def adder_taps(bits):
+    """Partial sums of a window one mismatch over the threshold that a stuck-at-0 on bit 1 turns into a
+    match. Tap i is the sum after window bit i, and it is hit when 1 or 2 mod 4 mismatches lie above it."""
+    return {i for i in range(31) if sum(1 for bit in bits if bit > i) % 4 in (1, 2)}
+
+
+class DelimiterSweep:
+    """Threshold sweep for one lane: mismatch choice and what the cases cover."""
+
+    def __init__(self, plan, rng):
+        self.plan = plan
+        self.rng = rng
+        self.found_bits = set()
+        self.missed_bits = set()
+        self.taps = {j: set() for j in range(1, 17)}
+        self.positions = {"found": set(), "missed": set()}
+        self.cases = {"found": 0, "decoy": 0, "silent": 0}
+        self.queues = {"found": [], "missed": []}
+
+    def next_position(self, kind):
+        queue = self.queues[kind]
+        if not queue:
+            queue.extend(self.rng.sample(range(1, 33), 32))
+        return queue.pop()
+
+    def found(self, weight, forbidden=()):
+        bits = pick_mismatches(self.rng, weight, lambda b: (len(b - self.found_bits), self.rng.random()), forbidden)
+        self.found_bits |= bits
+        return bits
+
+    def missed(self, weight, position):
+        taps = self.taps[(position - 1) % 16 + 1]
+        bits = pick_mismatches(self.rng, weight, lambda b: (len(adder_taps(b) - taps),
+                                                            len(b - self.missed_bits), self.rng.random()))
+        taps |= adder_taps(bits)
+        self.missed_bits |= bits
+        self.positions["missed"].add(position)
+        return bits
+
+    def report(self):
+        taps = sum(len(t) for t in self.taps.values())
+        print(f"delimiters lane {self.plan.lane}: {self.cases['found']} found at the threshold, "
+              f"{self.cases['decoy']} decoys and {self.cases['silent']} silent windows one over, "
+              f"{len(self.positions['found'])} and {len(self.positions['missed'])} end positions, "
+              f"bits {len(self.found_bits)} and {len(self.missed_bits)} of 32, adder taps {taps} of 496")
+
+
 def run_delimiters(seed):
     thresholds = [0, 2, 5, 8]
     configs = lane_configs()
@@ -553,7 +631,8 @@ def run_delimiters(seed):
     case = Case("delimiters", seed, configs, idle=0xAAAAAAAA)
     case.startup()
     rng = case.rng
-    for plan in case.lanes:
+    sweeps = [DelimiterSweep(plan, rng) for plan in case.lanes]
+    for plan, sweep in zip(case.lanes, sweeps):
         threshold = plan.config.threshold
         positions = list(range(plan.lane * 8 + 1, plan.lane * 8 + 9))
         rng.shuffle(positions)
@@ -563,9 +642,12 @@ def run_delimiters(seed):
             plan.offer(placement)
 
         # Distance equal to the threshold matches, one more does not
-        for flips in (threshold, threshold + 1, threshold):
+        for index, flips in enumerate((threshold, threshold + 1, threshold)):
             pattern = plan.config.pattern
-            for bit in rng.sample(range(32), flips):
+            bits = rng.sample(range(32), flips)
+            if index == 0 and flips and 0 not in bits:
+                bits[0] = 0
+            for bit in bits:
                 pattern ^= 1 << bit
             for attempt in range(200):
                 seed = rng.getrandbits(58)
@@ -581,6 +663,8 @@ def run_delimiters(seed):
                     break
             placement = plan.line.add_burst(burst, position, gap)
             plan.offer(placement)
+            if flips == threshold:
+                sweep.found_bits |= {bit for bit in range(32) if (pattern ^ plan.config.pattern) >> bit & 1}
 
         # Wrong HEC, then a foreign ONU-ID
         placement = plan.burst(codewords=2, last_length=64, errors=[2, 2], onu_id=0x155, ind=0x0A5,
@@ -588,7 +672,78 @@ def run_delimiters(seed):
         plan.offer(placement)
         placement = plan.burst(codewords=1, last_length=64, errors=[0])
         plan.offer(placement, onu_id=placement.burst.onu_id ^ 0x201)
+
+    # Sweep THRESHOLD from 0 to 15 on every lane, with a constant delimiter
+    # (0 on lanes 0 and 2, all ones on 1 and 3) on a line of its complement.
+    # Then every shifted window is at least as far from the pattern as the
+    # window itself, so a decoy one bit over the threshold can be placed just
+    # before the delimiter. A mismatch in bit 0 of a delimiter that must be
+    # found is avoided, because the window one bit earlier would then match.
+    for step in range(16):
+        start = max(plan.word for plan in case.lanes) + 12
+        for plan in case.lanes:
+            pattern = 0 if plan.lane % 2 == 0 else 0xFFFFFFFF
+            threshold = (step * 5 + plan.lane * 3) % 16
+            if step == 0:
+                case.write(plan.lane, 0x01, pattern, trigger=start)
+            case.write(plan.lane, 0x02, threshold, trigger=start)
+            plan.change(start + 2, pattern=pattern, threshold=threshold)
+            plan.line.add_idle_words(max(0, start + 16 - plan.word))
+            plan.line.idle = pattern ^ 0xFFFFFFFF
+        for plan, sweep in zip(case.lanes, sweeps):
+            sweep_step(plan, sweep, step)
+    for sweep in sweeps:
+        sweep.report()
     return case
+
+
+def sweep_step(plan, sweep, step):
+    """Two delimiters at the threshold behind decoys one over it, one plain, and two silent windows one over."""
+    rng = sweep.rng
+    pattern = plan.line.idle ^ 0xFFFFFFFF
+    quiet = plan.line.idle & 1
+    threshold = plan.changes[-1][1]["threshold"]
+
+    def window_bits(mismatches):
+        value = pattern ^ mask_of(mismatches)
+        return [(value >> (31 - bit)) & 1 for bit in range(32)]
+
+    for kind in ("decoy", "decoy", "found", "silent", "silent"):
+        position = sweep.next_position("missed" if kind == "silent" else "found")
+        if kind == "silent":
+            bits = sweep.missed(threshold + 1, position)
+            plan.line.add_idle(((position - 1) - 31 - plan.line.bit_count) % 32)
+            plan.line.bits.extend(window_bits(bits))
+            target = (plan.line.bit_count - 1) // 32
+            plan.offer_silent(target)
+            plan.line.add_idle_words(12)
+            sweep.cases["silent"] += 1
+            continue
+
+        delimiter = pattern ^ mask_of(sweep.found(threshold, forbidden=(0,)))
+        preamble = [quiet] * rng.randint(8, 40)
+        if kind == "decoy":
+            decoy_position = sweep.next_position("missed")
+            bits = sweep.missed(threshold + 1, decoy_position)
+            spacing = 31 + (position - decoy_position - 31) % 32
+            preamble += window_bits(bits) + [quiet] * spacing
+            sweep.cases["decoy"] += 1
+        burst = model.build_burst(rng.randrange(1024), 1, rng.randint(36, 48), seed=rng.getrandbits(58),
+                                  ind=rng.randrange(512), errors=[rng.randint(0, 4)], delimiter=delimiter,
+                                  preamble=preamble, rng=rng)
+        placement = plan.line.add_burst(burst, end_position=position, gap=32 * 4)
+
+        # Refuse a window before the delimiter that the model would take
+        words = copy.deepcopy(plan.line).words(trailing_words=1)
+        for word in range(placement.delimiter_word - 6, placement.delimiter_word + 1):
+            found = model.search(words[word - 1], words[word], pattern, threshold)
+            wanted = position if word == placement.delimiter_word else 0
+            if found != wanted:
+                raise RuntimeError(f"delimiters lane {plan.lane}: word {word} matches at {found}, not {wanted}")
+        plan.offer(placement)
+        sweep.positions["found"].add(position)
+        sweep.cases["found"] += 1
+        plan.line.add_idle_words(12)
 
 
 def run_bypass(seed):
