@@ -46,3 +46,12 @@ macro's timing rest on its typical-only view and are estimates.
      - not routed
      - not routed
      - 122,699 cells, 311.04 x 155.52 um die, 47.6%
+   * - 04 clean rebuild (CI)
+     - fb05a3e
+     - placement, checks, ``--early``
+     - -9.4
+     - -46.6
+     - not measured
+     - not routed
+     - not routed
+     - same as run 03
