@@ -60,6 +60,12 @@ flow report showed into the rx domains.
    PASS  sdc          26 of 26 items passed, 169 s
    figures: timed_endpoints=80827 exceptions=10 excepted_endpoints=692 max_delays_ns=11
 
+The project's own checks were then run on this run's database and netlist.
+Outline and utilization (2.000:1, 47.64%), pin sides and order, and the SLVT
+share (0.03%) passed, and the four-state simulation of the synthesized
+netlist in Icarus passed with no unknown control output in 500 cycles after
+reset.
+
 Not run here: clock trees, routing and the shift simulation, which is a
 separate make target (``make scan-sim``) that takes about 10 minutes in
 Icarus.
