@@ -102,5 +102,5 @@ scan-sim: $(PLACED_ODB)
 .PHONY: scan-sim
 
 # Later stages and the project's own checks
--include flow/route.mk
+include flow/route.mk
 include flow/own.mk

@@ -55,3 +55,12 @@ macro's timing rest on its typical-only view and are estimates.
      - not routed
      - not routed
      - same as run 03
+   * - 05 clock tree and global route trial
+     - a878742
+     - global route
+     - -12.6 (before the second slew repair)
+     - -21.4
+     - +12.0
+     - 0
+     - not routed
+     - 7,501 hold cells, 3.9% of cell area

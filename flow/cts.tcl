@@ -1,0 +1,250 @@
+# Clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint $flow_dir/4_place.odb
+
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+proc step_done {name} {
+    global stage_start
+    puts [format "cts: %s done at %d s" $name [expr {[clock seconds] - $stage_start}]]
+}
+
+# Worst slack of one scene, in ps
+proc scene_slack {delay scene} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        return "none"
+    }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# Lift the SRAM clock pins off their nets
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops. Each clock pin is kept aside with the register
+# nearest to it on the same net, and is hung on the register tree once it
+# stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin {wclk rclk} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set nearest ""
+        set nearest_distance inf
+        foreach sink [$net getITerms] {
+            set sink_inst [$sink getInst]
+            set master [$sink_inst getMaster]
+            if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+                continue
+            }
+            set box [$sink_inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest_distance $distance
+                set nearest [list [$sink_inst getName] [[$sink getMTerm] getName]]
+            }
+        }
+        lappend sram_clocks [list [$inst getName] $pin [$net getName] $nearest]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins lifted"
+
+# Build the trees
+# Every clock gets its own tree from its port: core_clk from the south centre
+# and each rx<n>_clk under its lane's pins. Clock wires are estimated on M5.
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 50 \
+    -repair_clock_nets \
+    -apply_ndr none
+step_done "clock_tree_synthesis"
+
+# Hang the SRAM clock pins on the register tree
+# Both pins of an SRAM (50 fF) get a leaf buffer of their own, fed from the
+# net that feeds the leaf buffer of the nearest register. The SRAM then sits
+# at the registers' depth without slowing their leaf net, whose clock slew
+# passed 250 ps at global route when the pins were joined to it directly.
+# A pin whose net reached no register goes back on its own net.
+set sram_buffers 0
+set sram_pins [dict create]
+foreach entry $sram_clocks {
+    lassign $entry inst_name pin net_name nearest
+    if {$nearest eq ""} {
+        [[$block findInst $inst_name] findITerm $pin] connect [$block findNet $net_name]
+        puts "cts: $inst_name/$pin goes back on $net_name"
+        continue
+    }
+    lassign $nearest sink_name sink_pin
+    set leaf_net [[[$block findInst $sink_name] findITerm $sink_pin] getNet]
+    set feed_net $leaf_net
+    foreach leaf_iterm [$leaf_net getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+            set feed_net [[[$leaf_iterm getInst] findITerm A] getNet]
+        }
+    }
+    dict lappend sram_pins [list $inst_name [$feed_net getName]] $pin
+}
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+dict for {key pins} $sram_pins {
+    lassign $key inst_name feed_name
+    set sram [$block findInst $inst_name]
+    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_buffers]
+    set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $feed_name]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        [$sram findITerm $pin] connect $net
+    }
+
+    # Drop the buffer on the pin edge and let the legalizer move it off the macro
+    set box [[$sram findITerm [lindex $pins 0]] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $inst_name gets clkbuf_sram_$sram_buffers on $feed_name"
+    incr sram_buffers
+}
+
+# Legalize the clock buffers
+detailed_placement
+global_connect
+step_done "clock buffers legalized"
+
+# Time against the built tree
+# The port budgets count from the mean arrival at the registers, which the
+# SDC can only measure once the tree is built and the clocks propagate.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: before repair, setup WNS [scene_slack max slow] ps at SS, hold WNS [scene_slack min fast] ps at FF"
+
+# Repair slew and capacitance
+repair_design
+step_done "repair_design"
+
+# Repair setup at SS
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+step_done "setup repair"
+
+# Repair hold at FF
+# Hold is met with 12 ps to spare so that the 10 ps hold uncertainty of the
+# later ECO leaves the design clean at the fast corner.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 12 -max_buffer_percent 10
+step_done "hold repair"
+
+set hold_buffers 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        set master [$inst getMaster]
+        incr hold_buffers
+        set hold_area [expr {$hold_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+
+# Legalize
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose -report_file_name $report_dir/4_cts_check.rpt
+write_db $flow_dir/4_cts.odb
+step_done "detailed placement"
+
+# Report the trees
+estimate_parasitics -placement
+set clock_report $report_dir/4_cts_clocks.rpt
+report_clock_latency -digits 1 > $clock_report
+foreach scene {slow fast} {
+    report_clock_skew -setup -scenes $scene -digits 1 >> $clock_report
+}
+report_cts -out_file $report_dir/4_cts_tree.rpt
+
+# Tabulate insertion and spread at the registers
+# The latencies are those that the port budgets are measured against.
+set clock_table $report_dir/4_cts_latency.rpt
+set channel [open $clock_table w]
+puts $channel [format "%-10s %-6s %8s %10s %10s %10s %10s" clock corner sinks "min ps" "mean ps" "max ps" "spread ps"]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times [dict create]
+    dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+            dict lappend times $corner [expr {[sta::time_sta_ui $time]}]
+        }
+    }
+    dict for {corner values} $times {
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $channel [format "%-10s %-6s %8d %10.1f %10.1f %10.1f %10.1f" \
+            $clock $corner [llength $values] $low $mean $high [expr {$high - $low}]]
+    }
+}
+
+# List the SRAM clock arrivals beside them
+foreach entry $sram_clocks {
+    lassign $entry inst_name pin
+    set vertex [lindex [[get_pins $inst_name/$pin] vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+        dict for {corner time} $corners {
+            puts $channel [format "%-40s %-10s %-6s %10.1f" $inst_name/$pin $clock $corner [sta::time_sta_ui $time]]
+        }
+    }
+}
+close $channel
+
+# Report timing
+set timing_report $report_dir/4_cts_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $timing_report
+report_checks -path_delay min -scenes fast -group_path_count 5 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $timing_report
+report_tns -max -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+set setup_wns [scene_slack max slow]
+set hold_wns [scene_slack min fast]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+set summary $report_dir/4_cts_summary.rpt
+set channel [open $summary w]
+puts $channel [format "setup WNS at SS       %10s ps" $setup_wns]
+puts $channel [format "setup TNS at SS       %10.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $channel [format "hold WNS at FF        %10s ps" $hold_wns]
+puts $channel [format "hold buffers          %10d" $hold_buffers]
+puts $channel [format "hold buffer area      %10.1f um2 (%.1f%% of cell area)" $hold_area [expr {100 * $hold_area / $cell_area}]]
+puts $channel [format "cell area with taps   %10.1f um2" $cell_area]
+close $channel
+foreach file [list $summary $clock_table] {
+    set channel [open $file]
+    puts [read $channel]
+    close $channel
+}
+step_done "clock tree stage"
