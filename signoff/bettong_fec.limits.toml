@@ -99,3 +99,8 @@ min = 9.95328
 [[goal]]
 figure = "bench_header_cycles"
 max = 16
+
+# Outline at the specification's 50% utilization, from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 48400
