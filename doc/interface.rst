@@ -56,12 +56,39 @@ Clocks, resets and modes
      - Scan chain outputs.
 
 Each reset is asserted asynchronously at its port, then synchronized into
-every clock domain that uses it. Assertion and release both reach the logic
-synchronously, two to three clock cycles after the port changes. A domain is
-*in reset* from the first edge at which its synchronized reset is high to the
-first edge at which it is low again. Hold a reset port low for at least four
-cycles of every clock that it resets. While a domain is in reset, no port
-behind it accepts a transfer and its valid outputs are low.
+every clock domain that uses it. The logic sees the assertion at the next
+rising clock edge, and the release two to three clock cycles after the port
+rises. A domain is *in reset* from the first edge at which its synchronized
+reset is high to the first edge at which it is low again. Hold a reset port
+low for at least four cycles of every clock that it resets. While a domain is
+in reset, no port behind it accepts a transfer and its valid outputs are low.
+
+When a reset port changes at a falling edge of the clock named below, the
+cycle counts are exact. Edge 1 is the first rising edge after the change.
+
+.. list-table:: Reset timing from a change at a falling clock edge
+   :header-rows: 1
+
+   * - Port change
+     - Edges of
+     - Seen at the ports
+   * - ``core_rst_n`` falls
+     - ``core_clk``
+     - ``desc_ready``, ``cfg_in_ready`` and ``cfg_out_valid`` are low after
+       edge 1, so no transfer takes place at edge 2 or later. Every
+       ``out<n>_valid`` and ``hdr<n>_valid`` is low after edge 2.
+   * - ``core_rst_n`` rises
+     - ``core_clk``
+     - ``desc_ready`` and ``cfg_in_ready`` rise after edge 3, so the first
+       transfer can take place at edge 4.
+   * - ``rx<n>_rst_n`` falls while lane n's queue is full
+     - ``core_clk``
+     - ``desc_ready[n]`` rises after edge 2, and a waiting descriptor
+       transfers at edge 3.
+   * - ``rx<n>_rst_n`` rises
+     - ``rx<n>_clk``
+     - The first SerDes word that lane n takes is the one captured at edge 4,
+       and its word count is 0.
 
 What each reset does alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

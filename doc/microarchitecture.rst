@@ -115,8 +115,8 @@ cycle with ``word_valid`` has the count that ``word_count`` showed before it.
 
 ``delim_search`` computes the Hamming distance of the pattern against the 32
 windows that end in the newest word, positions 1 to 16 in the first cycle and
-17 to 32 in the second. ``burst_ctrl`` enables it only inside the head
-descriptor's window. ``burst_align`` and ``descrambler`` produce one
+17 to 32 in the second. ``burst_ctrl`` runs it on every word outside a burst
+and checks the head descriptor's window when a search ends. ``burst_align`` and ``descrambler`` produce one
 descrambled data word for every SerDes word after the delimiter.
 ``hdr_check`` takes the first data word of a burst as the header.
 

@@ -49,7 +49,6 @@ module burst_ctrl (
     typedef enum logic [1:0] {
         IDLE,
         WAIT,
-        HUNT,
         PAYLOAD
     } state_t;
 
@@ -60,7 +59,8 @@ module burst_ctrl (
     logic        serving;
     logic        in_window;
     logic        passed;
-    logic        launched;
+    logic        searching;
+    logic        decided_in_window;
     logic        found;
     logic        missed;
 
@@ -75,29 +75,34 @@ module burst_ctrl (
     logic        burst_end;
 
     // Place the count in the head's window
-    // The offset is registered and compared in the next cycle, so the
-    // verdict for a word lines up with the first cycle of its search.
+    // The offset is registered and compared in the next cycle. When a search
+    // ends, the count has moved one word past the searched word, so that
+    // word lies in the window when the offset is 1 to 2 x TOLERANCE + 1.
     always_ff @(posedge clk) begin
         window_position <= word_count - head_target + {12'd0, cfg_tolerance};
     end
 
-    assign in_window = window_position <= {11'd0, cfg_tolerance, 1'b0};
-    assign passed    = !in_window && !window_position[19];
+    assign in_window         = window_position <= {11'd0, cfg_tolerance, 1'b0};
+    assign passed            = !in_window && !window_position[19];
+    assign decided_in_window = window_position != 20'd0 && window_position <= {11'd0, cfg_tolerance, 1'b1};
 
     // Serve the head only while it is settled
     // The head changes in the cycle after head_pop, so it is not used while
     // head_pop is high.
-    assign usable   = head_valid && cfg_enable && !head_pop;
-    assign serving  = usable && (state == WAIT || state == HUNT);
-    assign launched = serving && in_window && word_pending;
+    assign usable  = head_valid && cfg_enable && !head_pop;
+    assign serving = usable && state == WAIT;
 
-    assign search_enable = serving && in_window;
+    // Search every word outside a burst
+    // The window is checked when the search ends, against the head of that
+    // cycle. A word read while a missed head leaves the queue is then still
+    // judged for the next head.
+    assign search_enable = state != PAYLOAD;
 
     // Decide on the head
-    // A search that is still running holds back a missed verdict, because the
-    // window's last word may hold the delimiter.
-    assign found  = usable && state == HUNT && match_found;
-    assign missed = serving && passed && !match_found && (state == WAIT || search_done);
+    // A search in its second cycle holds back a missed verdict, because its
+    // word may be the window's last and hold the delimiter.
+    assign found  = serving && search_done && match_found && decided_in_window;
+    assign missed = serving && passed && !found && !searching;
 
     // Take each data word in the cycle after its read
     // The word is still on the FIFO output then. Doing this for every word,
@@ -116,12 +121,14 @@ module burst_ctrl (
         if (rst) begin
             state        <= IDLE;
             word_pending <= 1'b0;
+            searching    <= 1'b0;
             head_pop     <= 1'b0;
             head_missed  <= 1'b0;
             ev_found     <= 1'b0;
             pay_valid    <= 1'b0;
         end else begin
             word_pending <= word_valid;
+            searching    <= word_pending;
             head_pop     <= found || missed;
             head_missed  <= missed;
             ev_found     <= found;
@@ -133,18 +140,15 @@ module burst_ctrl (
                         state <= WAIT;
                     end
                 end
-                WAIT, HUNT: begin
+                WAIT: begin
                     if (!usable || missed) begin
                         state <= IDLE;
                     end else if (found) begin
                         state <= PAYLOAD;
-                    end else if (launched || (state == HUNT && !search_done)) begin
-                        state <= HUNT;
-                    end else begin
-                        state <= WAIT;
                     end
                 end
-                PAYLOAD: begin
+                // Payload until the burst's last word
+                default: begin
                     if (burst_end) begin
                         state <= IDLE;
                     end

@@ -14,6 +14,10 @@ module bettong_fec_tb;
   localparam int MAX_RESETS = 64;
   localparam int ERRORS_SHOWN = 40;
   localparam real HEADER_LIMIT = 16.0;
+  localparam int CORE_ASSERT_EDGE = 2;
+  localparam int CORE_VALID_EDGE = 3;
+  localparam int CORE_RELEASE_EDGE = 4;
+  localparam int LANE_ASSERT_EDGE = 3;
   localparam real RX_PERIOD [LANES] = '{3.2150, 3.2148, 3.2146, 3.2144};
   localparam real RX_PHASE [LANES] = '{0.40, 1.23, 2.07, 2.81};
 
@@ -443,9 +447,11 @@ module bettong_fec_tb;
     for (int i = 0; i < reset_len; i++) begin
       logic [47:0] record;
       int kind, lane, trigger, hold, stop;
+      bit timed_release;
 
       record = reset_mem[i];
-      stop = int'(record[3:0]);
+      stop = int'(record[1:0]);
+      timed_release = record[2];
       hold = int'(record[19:4]);
       trigger = int'(record[39:20]);
       lane = int'(record[43:40]);
@@ -478,6 +484,7 @@ module bettong_fec_tb;
           rx_run[lane] = 1'b1;
         end
 
+        arm_lane_fall(lane);
         rx_rst_n[lane] = 1'b0;
         if (stop == 1) begin
           wait_word(lane, trigger + 6);
@@ -486,8 +493,17 @@ module bettong_fec_tb;
           rx_run[lane] = 1'b1;
         end
         wait_word(lane, trigger + hold);
+
+        // Release half an rx period before a rising edge, so that the first
+        // word the lane takes is known exactly
+        if (timed_release) begin
+          @(negedge rx_clk[lane]);
+          if (rx_count[lane] != trigger + hold + 1)
+            fail($sformatf("lane %0d timed release after word %0d instead of %0d", lane, rx_count[lane] - 1, trigger + hold));
+        end
         rx_rst_n[lane] = 1'b1;
-        $display("progress: lane %0d reset released at word %0d", lane, rx_count[lane]);
+        $display("progress: lane %0d reset released at word %0d%s", lane, rx_count[lane],
+                 text_if(timed_release, " on a falling rx edge"));
       end
     end
 
@@ -500,6 +516,18 @@ module bettong_fec_tb;
       reset_fall[n] = $realtime;
   end
 
+  // Reset edges on a falling core_clk edge, whose cycle counts are exact
+  function automatic bit at_falling_edge();
+    real cycles;
+    cycles = $realtime / core_period;
+    return (cycles - $floor(cycles + 0.5)) < 0.001 && ($floor(cycles + 0.5) - cycles) < 0.001;
+  endfunction
+
+  bit core_timed = 1'b1;
+
+  always @(core_rst_n)
+    core_timed = at_falling_edge();
+
   // Core reset window: no transfer, no valid output
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -511,16 +539,35 @@ module bettong_fec_tb;
       core_low_cycles <= 0;
     end
 
-    if (checking && !core_rst_n && core_low_cycles >= 4) begin
+    // Readies low from the second rising edge, valid outputs from the third
+    if (checking && !core_rst_n && core_low_cycles + 1 >= (core_timed ? CORE_ASSERT_EDGE : 5)) begin
       reset_checks++;
       if (desc_ready !== 4'h0 || cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0)
-        fail($sformatf("core in reset: desc_ready %h cfg_in_ready %b cfg_out_valid %b", desc_ready, cfg_in_ready, cfg_out_valid));
-      for (int n = 0; n < LANES; n++)
-        if (out_valid[n] !== 1'b0 || hdr_valid[n] !== 1'b0)
-          fail($sformatf("core in reset: lane %0d out_valid %b hdr_valid %b", n, out_valid[n], hdr_valid[n]));
+        fail($sformatf("core in reset, rising edge %0d: desc_ready %h cfg_in_ready %b cfg_out_valid %b",
+                       core_low_cycles + 1, desc_ready, cfg_in_ready, cfg_out_valid));
+      if (core_low_cycles + 1 >= (core_timed ? CORE_VALID_EDGE : 5))
+        for (int n = 0; n < LANES; n++)
+          if (out_valid[n] !== 1'b0 || hdr_valid[n] !== 1'b0)
+            fail($sformatf("core in reset, rising edge %0d: lane %0d out_valid %b hdr_valid %b",
+                           core_low_cycles + 1, n, out_valid[n], hdr_valid[n]));
     end
 
-    if (core_rst_n && !ready_seen) begin
+    // Readies low up to the third rising edge after the release and high at the fourth
+    if (checking && core_rst_n && core_timed && !ready_seen) begin
+      if (core_high_cycles + 1 < CORE_RELEASE_EDGE && (desc_ready !== 4'h0 || cfg_in_ready !== 1'b0)) begin
+        fail($sformatf("desc_ready %h cfg_in_ready %b at rising edge %0d after the core reset release",
+                       desc_ready, cfg_in_ready, core_high_cycles + 1));
+        ready_seen <= 1'b1;
+      end else if (core_high_cycles + 1 == CORE_RELEASE_EDGE) begin
+        reset_checks++;
+        ready_seen <= 1'b1;
+        if (desc_ready === 4'hf && cfg_in_ready === 1'b1)
+          $display("progress: readies high at rising edge %0d after the core reset release", CORE_RELEASE_EDGE);
+        else
+          fail($sformatf("desc_ready %h cfg_in_ready %b at rising edge %0d after the core reset release, expected high",
+                         desc_ready, cfg_in_ready, CORE_RELEASE_EDGE));
+      end
+    end else if (core_rst_n && !ready_seen) begin
       if (desc_ready === 4'hf && cfg_in_ready === 1'b1) begin
         ready_seen <= 1'b1;
         if (checking)
@@ -528,6 +575,39 @@ module bettong_fec_tb;
       end else if (checking && core_high_cycles == 8) begin
         fail("desc_ready and cfg_in_ready not high 8 cycles after the core reset release");
         ready_seen <= 1'b1;
+      end
+    end
+  end
+
+  // A full lane queue is emptied by a lane reset
+  // Armed only when rx<n>_rst_n falls on a falling core_clk edge while
+  // desc_ready[n] is low. The waiting descriptor must then transfer at the
+  // third rising edge and no earlier.
+  bit lane_fall_armed [LANES] = '{0, 0, 0, 0};
+  int lane_fall_edges [LANES] = '{0, 0, 0, 0};
+
+  task automatic arm_lane_fall(int n);
+    if (checking && core_rst_n && desc_ready[n] === 1'b0 && at_falling_edge()) begin
+      lane_fall_armed[n] = 1'b1;
+      lane_fall_edges[n] = 0;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_fall_armed[n]) begin
+        lane_fall_edges[n]++;
+        if (lane_fall_edges[n] < LANE_ASSERT_EDGE && desc_ready[n] !== 1'b0) begin
+          fail($sformatf("lane %0d queue full at its reset: desc_ready high at rising edge %0d", n, lane_fall_edges[n]));
+          lane_fall_armed[n] = 1'b0;
+        end else if (lane_fall_edges[n] == LANE_ASSERT_EDGE) begin
+          reset_checks++;
+          lane_fall_armed[n] = 1'b0;
+          if (desc_ready[n] === 1'b1)
+            $display("progress: lane %0d queue full at its reset, desc_ready high at rising edge %0d", n, LANE_ASSERT_EDGE);
+          else
+            fail($sformatf("lane %0d queue full at its reset: desc_ready low at rising edge %0d", n, LANE_ASSERT_EDGE));
+        end
       end
     end
   end
@@ -553,21 +633,33 @@ module bettong_fec_tb;
     for (int i = 0; i < desc_len; i++) begin
       logic [147:0] record;
       int trigger_lane, lane, trigger, copies, offered;
-      bit at_once;
+      bit at_once, timed;
 
       record = desc_mem[i];
       trigger = int'(record[147:128]);
       trigger_lane = int'(record[127:124]);
       lane = int'(record[123:120]);
+      timed = record[117];
       at_once = record[116];
       copies = int'(record[115:108]);
       if (copies == 0)
         copies = 1;
       offered = copies;
 
-      wait_word(trigger_lane, trigger);
-      if (rx_count[trigger_lane] > trigger + 2)
-        fail($sformatf("descriptor %0d offered %0d words late, the link was held by an earlier one", i, rx_count[trigger_lane] - trigger - 1));
+      // Offer a timed descriptor one to two cycles after the word before the
+      // trigger word is captured. That word is then not yet in the lane's
+      // word count and the one before it is, so the stamp is exact.
+      if (timed) begin
+        wait_word(trigger_lane, trigger - 1);
+        @(negedge core_clk);
+        if ($realtime - capture_time[trigger_lane*MAX_WORDS + trigger - 1] > 2.0 * core_period + 0.001)
+          fail($sformatf("timed descriptor %0d offered %0.2f ns after word %0d, too late for an exact stamp", i,
+                         $realtime - capture_time[trigger_lane*MAX_WORDS + trigger - 1], trigger - 1));
+      end else begin
+        wait_word(trigger_lane, trigger);
+        if (rx_count[trigger_lane] > trigger + 2)
+          fail($sformatf("descriptor %0d offered %0d words late, the link was held by an earlier one", i, rx_count[trigger_lane] - trigger - 1));
+      end
 
       desc_valid = 1'b1;
       desc_lane = lane[1:0];

@@ -18,6 +18,7 @@ LANES = 4
 FULL = 248
 GUARD_BITS = 160 * 8 - 64 - 32
 START_WORD = 96
+FIRST_TAKEN_EDGE = 4
 MASKS = {0x00: 0x3, 0x01: 0xFFFFFFFF, 0x02: 0xF, 0x03: 0xFF}
 OTHER_DELIMITER = 0x2D7A1E93
 
@@ -64,7 +65,10 @@ class LanePlan:
                 word = first + 1
         return word
 
-    def reserve(self, wanted, earliest, latest, width):
+    def reserve(self, wanted, earliest, latest, width, timed=False):
+        # A timed offer waits from the word before its trigger, so that word is reserved too
+        if timed:
+            return self.reserve(wanted - 1, earliest - 1, latest - 1, width + 1) + 1
         found = self.case.reserve(self.global_word(wanted), self.global_word(earliest),
                                   self.global_word(latest), width)
         return self.local_word(found)
@@ -84,8 +88,13 @@ class LanePlan:
         placement = self.line.add_burst(burst, end_position=end_position, gap=gap)
         return placement
 
-    def offer(self, placement, lead=None, lo=None, tolerance=None, target_shift=0, copies=1, **overrides):
-        """Descriptor for placement, offered lead words before its delimiter."""
+    def offer(self, placement, lead=None, lo=None, tolerance=None, target_shift=0, copies=1, timed=False,
+              **overrides):
+        """Descriptor for placement, offered lead words before its delimiter.
+
+        A timed descriptor is offered where the lane's word count is known exactly, so that its window
+        can be placed to the word. The delimiter then lies target_shift words after the target.
+        """
         rng = self.case.rng
         tolerance = self.config.tolerance if tolerance is None else tolerance
         delimiter_word = placement.delimiter_word
@@ -95,31 +104,34 @@ class LanePlan:
             earliest = max(earliest, lo)
         latest = delimiter_word - target_shift - tolerance - 6
         wanted = min(max(delimiter_word - lead, earliest), latest)
-        offer_word = self.reserve(wanted, earliest, latest, self.case.link_width)
+        offer_word = self.reserve(wanted, earliest, latest, self.case.link_width, timed)
         start = delimiter_word - target_shift - offer_word + 1
         descriptor = model.Descriptor(offer_word, overrides.get("onu_id", placement.burst.onu_id), start,
                                       overrides.get("codewords", len(placement.burst.lengths)),
                                       overrides.get("last_length", placement.burst.lengths[-1]),
                                       overrides.get("seed", placement.burst.seed))
-        self.add_descriptor(descriptor, offer_word, copies, delimiter_word)
+        self.add_descriptor(descriptor, offer_word, copies, delimiter_word, timed=timed)
         return descriptor
 
-    def offer_silent(self, target_word, lead=40, tolerance=None):
+    def offer_silent(self, target_word, lead=40, tolerance=None, lo=None, timed=False):
         """Descriptor whose window holds no burst."""
         tolerance = self.config.tolerance if tolerance is None else tolerance
         earliest = max(START_WORD - 16, self.queue_room())
+        if lo is not None:
+            earliest = max(earliest, lo)
         latest = target_word - tolerance - 6
-        offer_word = self.reserve(target_word - lead, earliest, latest, 2)
+        offer_word = self.reserve(target_word - lead, earliest, latest, 2, timed)
         onu_id = self.case.rng.randrange(1024)
         descriptor = model.Descriptor(offer_word, onu_id, target_word - offer_word + 1, 1, 40,
                                       self.case.rng.getrandbits(58))
-        self.add_descriptor(descriptor, offer_word, 1, target_word + tolerance)
+        self.add_descriptor(descriptor, offer_word, 1, target_word + tolerance, timed=timed)
         return descriptor
 
-    def add_descriptor(self, descriptor, trigger, copies, retire_word, at_once=False):
+    def add_descriptor(self, descriptor, trigger, copies, retire_word, at_once=False, timed=False):
         if self.descriptors and descriptor.offer_word < self.descriptors[-1]["descriptor"].offer_word:
             raise RuntimeError(f"{self.case.name} lane {self.lane}: descriptors offered out of queue order")
-        self.descriptors.append(dict(descriptor=descriptor, trigger=trigger, copies=copies, at_once=at_once))
+        self.descriptors.append(dict(descriptor=descriptor, trigger=trigger, copies=copies, at_once=at_once,
+                                     timed=timed))
         self.retire_words.append(retire_word)
 
     def queue_room(self):
@@ -378,8 +390,9 @@ def emit(case, out_dir):
         for item in plan.descriptors:
             if item["trigger"] is not None:
                 trigger_plan = case.lanes[item.get("trigger_lane", plan.lane)]
+                flags = int(item.get("at_once", False)) | int(item.get("timed", False)) << 1
                 records.append((trigger_plan.global_word(item["trigger"]), item["trigger"], trigger_plan.lane,
-                                plan.lane, int(item.get("at_once", False)), item["copies"], item["descriptor"]))
+                                plan.lane, flags, item["copies"], item["descriptor"]))
     records.sort(key=lambda r: (r[0], r[3]))
     records = [r[1:] for r in records]
     desc_lines = [f"{t:05x}_{trigger_lane:x}_{lane:x}_{flags:x}_{copies:02x}_{d.onu_id & 0x3FF:03x}_"
@@ -555,7 +568,84 @@ def run_windows(seed):
         placement = lane3.burst(codewords=2, errors=[rng.randint(0, 10), rng.randint(0, 10)])
         lane3.offer(placement, target_shift=shift)
         lane3.idle_words(20)
+
+    # Exact edges and windows that follow a miss, then the same at TOLERANCE 0 on lane 2
+    for plan in case.lanes:
+        window_edges(plan, plan.config.tolerance)
+        after_window_close(plan, plan.config.tolerance)
+        after_passed_window(plan, plan.config.tolerance)
+    lane2.idle_words(40)
+    switch = lane2.word - 20
+    case.write(2, 0x03, 0, trigger_lane=2, trigger=switch)
+    lane2.change(switch + 2, tolerance=0)
+    window_edges(lane2, 0)
+    after_window_close(lane2, 0)
+    after_passed_window(lane2, 0)
     return case
+
+
+def edge_position(plan, index):
+    """End positions 1 and 32 in turn on lanes 0 and 1, any on lanes 2 and 3."""
+    if plan.lane < 2:
+        return (1, 32)[(plan.lane + index) % 2]
+    return plan.case.rng.randint(1, 32)
+
+
+def window_edges(plan, tolerance):
+    """Delimiters exactly at either tolerance edge (found) and one word beyond it (missed)."""
+    rng = plan.case.rng
+    shifts = [-tolerance, tolerance, -tolerance - 1, tolerance + 1]
+    if tolerance == 0:
+        shifts = [0, -1, 1]
+    rng.shuffle(shifts)
+    plan.idle_words(40)
+    for index, shift in enumerate(shifts):
+        placement = plan.burst(codewords=1, last_length=rng.randint(40, 80), errors=[rng.randint(0, 4)],
+                               end_position=edge_position(plan, index))
+        plan.offer(placement, tolerance=tolerance, target_shift=shift, timed=True)
+        plan.idle_words(30)
+
+
+def follower_shift(plan, tolerance):
+    """Where the word after a miss lies in the next window: its first word, middle, last word or any."""
+    return (-tolerance, 0, tolerance, plan.case.rng.randint(-tolerance, tolerance))[plan.lane]
+
+
+def after_window_close(plan, tolerance):
+    """A silent window, then a delimiter in the word just after its last word."""
+    rng = plan.case.rng
+    plan.idle_words(60)
+    placement = plan.burst(codewords=1, last_length=rng.randint(40, 80), errors=[rng.randint(0, 4)],
+                           end_position=edge_position(plan, 1))
+    plan.offer_silent(placement.delimiter_word - 1 - tolerance, tolerance=tolerance, timed=True)
+    plan.offer(placement, tolerance=tolerance, target_shift=follower_shift(plan, tolerance), timed=True)
+    plan.idle_words(30)
+
+
+def after_passed_window(plan, tolerance):
+    """A window that passes during a long burst, then a delimiter in the word just after that burst."""
+    rng = plan.case.rng
+    plan.idle_words(40)
+    long_burst = plan.burst(codewords=3, last_length=rng.randint(40, FULL),
+                            errors=[rng.randint(0, 8) for _ in range(3)])
+    plan.offer(long_burst, tolerance=tolerance, timed=True)
+
+    # The lane takes the burst up to its last aligned data word, which can be the word after its last bit
+    end = long_burst.delimiter_word + (sum(long_burst.burst.lengths) + 3) // 4
+    close = end if plan.lane % 2 == 0 else end - rng.randint(20, 100)
+    plan.offer_silent(close - tolerance, tolerance=tolerance, timed=True)
+
+    # Put the next delimiter alone in the word after the burst
+    plan.line.add_idle_words(end - long_burst.last_word)
+    follower = model.build_burst(rng.randrange(1024), 1, rng.randint(40, 80), seed=rng.getrandbits(58),
+                                 ind=rng.randrange(512), errors=[rng.randint(0, 4)], delimiter=plan.config.pattern,
+                                 preamble=[], rng=rng)
+    placement = plan.line.add_burst(follower, end_position=32)
+    if placement.delimiter_word != end + 1:
+        raise RuntimeError(f"{plan.case.name} lane {plan.lane}: follower delimiter at word {placement.delimiter_word}, "
+                           f"not {end + 1}")
+    plan.offer(placement, tolerance=tolerance, target_shift=follower_shift(plan, tolerance), timed=True)
+    plan.idle_words(30)
 
 
 def pick_mismatches(rng, weight, score, forbidden=(), tries=300):
@@ -850,7 +940,59 @@ def run_lane_reset(seed):
     # Traffic on every lane until the last reset is over
     for plan in case.lanes:
         traffic(plan, end)
+
+    # One lane after the other, a reset with a full queue and a release on a falling rx edge
+    start = max(plan.word for plan in case.lanes) + 60
+    for plan in case.lanes:
+        plan.line.add_idle_words(start + 160 * plan.lane - plan.word)
+        exact_reset(case, plan)
     return case
+
+
+def exact_reset(case, plan):
+    """Lane reset asserted with a full queue and released on a falling rx edge.
+
+    The waiting fifth descriptor must transfer at the third rising core_clk
+    edge, and with TOLERANCE 0 the probe copies find only a delimiter that
+    fills the word captured at rising rx edge FIRST_TAKEN_EDGE.
+    """
+    rng = case.rng
+    lane = plan.lane
+    switch = plan.word - 10
+    case.write(lane, 0x03, 0, trigger_lane=lane, trigger=switch)
+    plan.change(switch + 2, tolerance=0)
+
+    # Fill the queue, then offer a fifth descriptor that waits for the reset
+    trigger = plan.word + 30
+    first = plan.reserve(trigger - 14, trigger - 16, trigger - 12, 6)
+    case.block_link(plan.global_word(first), plan.global_word(trigger + 1))
+    for index in range(5):
+        offer_word = first + index
+        target = trigger + 200 + 20 * index
+        d = model.Descriptor(offer_word, rng.randrange(1024), target - offer_word + 1, 1, 40, rng.getrandbits(58))
+        plan.add_descriptor(d, offer_word, 1, target)
+
+    # Reset, and release it on a falling rx edge after word trigger + hold
+    hold = 8
+    case.resets.append((1, lane, trigger, hold, 4))
+    first_taken = trigger + hold + FIRST_TAKEN_EDGE
+    plan.resets.append(LaneReset(trigger + 1, first_taken))
+
+    # Probe copies from the release, for a delimiter that fills the first word taken
+    release = trigger + hold + 1
+    plan.line.add_idle_words(release - plan.word + 1)
+    placement = plan.burst(codewords=1, last_length=rng.randint(40, 80), errors=[rng.randint(0, 4)],
+                           end_position=32, gap=0)
+    if placement.delimiter_word != first_taken:
+        raise RuntimeError(f"lane_reset lane {lane}: probe delimiter at word {placement.delimiter_word}, "
+                           f"not {first_taken}")
+    case.block_link(plan.global_word(release - 3), plan.global_word(release + 24))
+    for copy in range(4):
+        d = model.Descriptor(first_taken, placement.burst.onu_id, 0, 1, placement.burst.lengths[-1],
+                             placement.burst.seed)
+        plan.descriptors.append(dict(descriptor=d, trigger=release if copy == 0 else None, copies=48))
+    plan.retire_words += [first_taken] * 4
+    plan.line.add_idle_words(60)
 
 
 def run_core_reset(seed):

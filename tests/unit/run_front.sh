@@ -172,7 +172,7 @@ mutant search_threshold_low delim_search.sv "total = {3'b011, ~threshold};" "tot
     && run_lane_mutant search_threshold_low delim_search.sv || note_failure "mutant search_threshold_low survived"
 mutant window_edge burst_ctrl.sv "window_position <= {11'd0, cfg_tolerance, 1'b0};" "window_position < {11'd0, cfg_tolerance, 1'b0};" \
     && run_lane_mutant window_edge burst_ctrl.sv || note_failure "mutant window_edge survived"
-mutant missed_early burst_ctrl.sv "(state == WAIT || search_done)" "1'b1" \
+mutant missed_early burst_ctrl.sv "&& !searching;" ";" \
     && run_lane_mutant missed_early burst_ctrl.sv || note_failure "mutant missed_early survived"
 mutant align_first_word burst_align.sv "assign offset_now   = burst_start ? match_offset : offset;" "assign offset_now   = offset;" \
     && run_lane_mutant align_first_word burst_align.sv || note_failure "mutant align_first_word survived"
