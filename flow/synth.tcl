@@ -70,11 +70,21 @@ proc map_to_cells {} {
     opt_clean -purge
 }
 
+# Convert processes
+yosys proc
+
+# Map register arrays to flops
+# Arrays are mapped here, one word at a time, so that every flop keeps the
+# name of its RTL element (first_locator[1][2]). Left to synth, memory_share
+# and opt_mem_widen join neighbouring words into one wide word, and its flops
+# are then all named after the first (first_locator[0][10]).
+memory_collect
+memory_map
+
 # Keep registers marked in the RTL
 # opt_merge joins registers with equal inputs, which would undo fanout copies
 # such as the solver's discrepancy registers. A register whose RTL signal has
 # the keep attribute is therefore kept as its own cell.
-yosys proc
 yosys setattr -set keep 1 {w:*} {a:keep} %i {%ci1:+$dff[Q]} {t:$dff} %i
 
 # Elaborate
