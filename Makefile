@@ -57,30 +57,34 @@ include flow/pnr.mk
 
 PLACED_ODB ?= $(FLOW_DIR)/4_place.odb
 
-# Placed database checks
-check: $(PLACED_ODB)
-	@mkdir -p $(LOG_DIR)
-	CHECK_DB=$(PLACED_ODB) $(OPENROAD_RUN) -log $(LOG_DIR)/check_design.log flow/check_design.tcl
+# Checks of the globally placed design
+# CI stops at global placement, where the cells are legal and the scan chains
+# stitched. CHECK_ODB=$(PLACED_ODB) runs them on the placed design instead.
+CHECK_ODB ?= $(GLOBAL_PLACE_ODB)
 
-# Run the check on the placed database with one fault put in, and fail unless
-# the check that should catch that fault reports it
+check: $(CHECK_ODB)
+	@mkdir -p $(LOG_DIR)
+	CHECK_DB=$(CHECK_ODB) $(OPENROAD_RUN) -log $(LOG_DIR)/check_design.log flow/check_design.tcl
+
+# Run the check with one fault put in, and fail unless the check that should
+# catch that fault reports it
 CHECK_FAULTS := macro_moved:macros/legal pin_side:pins/sides scan_si_moved:chains/connected
 
-check-fault: $(PLACED_ODB)
+check-fault: $(CHECK_ODB)
 	@mkdir -p $(LOG_DIR)
 	@for pair in $(CHECK_FAULTS); do \
 	    fault=$${pair%%:*}; item=$${pair#*:}; \
 	    log=$(LOG_DIR)/check_fault_$$fault.log; \
 	    echo "check-fault: $$fault, expecting $$item to fail"; \
-	    if CHECK_DB=$(PLACED_ODB) CHECK_FAULT=$$fault $(OPENROAD_RUN) -log $$log flow/check_design.tcl >/dev/null 2>&1; then \
+	    if CHECK_DB=$(CHECK_ODB) CHECK_FAULT=$$fault $(OPENROAD_RUN) -log $$log flow/check_design.tcl >/dev/null 2>&1; then \
 	        echo "check-fault: the check passed with $$fault"; exit 1; \
 	    fi; \
 	    grep "^FAIL $$item:" $$log || { echo "check-fault: $$item did not report $$fault"; exit 1; }; \
 	done
 
-# Sign-off on the placed design
-early: $(PLACED_ODB)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_ODB)
+# Sign-off of the constraints and taps before routing
+early: $(CHECK_ODB)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(CHECK_ODB)
 
 # Sign-off of the RTL and its testbench, coverage and mutants included
 function:
@@ -110,6 +114,7 @@ scan-sim: $(PLACED_ODB)
 # Later stages and the project's own checks
 include flow/route.mk
 include flow/own.mk
+include flow/doc.mk
 
 # Full sign-off from the final database
 # The sign-off run, the project's own checks on the final database, the scan

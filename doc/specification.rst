@@ -259,11 +259,22 @@ placed near the centre.
 Power
 -----
 
-The grid has rails on M1 and M2, a mesh on M5 and M6 with a macro grid that
-joins the SRAMs' M4 supply pins, and straps on M7 to M9. The M9 straps are the
-block's supply pins, where the chip's grid lands. The static drop must stay
-within 2% of the supply per rail with 0.5 mW per SRAM. In the chip the limit
-is shared between the levels, because their drops add.
+The grid has rails on M1 and M2, a mesh on M5 (2.7 um pitch) and M6 (5.4 um)
+with a macro grid that joins the SRAMs' M4 supply pins, and straps on M7
+(5.4 um), M8 (10.8 um) and M9 (21.6 um). The M9 straps are the block's supply
+pins, where the chip's grid lands. The static drop must stay within 2% of the
+supply per rail with 0.5 mW per SRAM. In the chip the limit is shared between
+the levels, because their drops add.
+
+The drop analysis counts for each SRAM its Liberty power at the workload's
+activity, about 5.5 mW from the energy of its clock pins, plus the 0.5 mW
+above. A macro therefore draws about 6 mW in the analysis, and the drop is
+conservative against the stated 0.5 mW per macro. The SRAM has a typical view
+only, so its power and the drop are estimates. The grid's pitches come from a
+solve of the grid's network on run 08's placed database, in which the worst
+drop fell from 14.6 mV (VDD) and 14.8 mV (VSS) to 7.6 and 7.7 mV. The
+current is largest in the channels between an SRAM pair, where the clock
+buffers and the lane's logic sit under straps that the macros interrupt.
 
 Clock trees
 -----------
@@ -279,6 +290,19 @@ clock slew limit of 60 ps at typical. After the tree is built, any branch
 whose loads see more than 60 ps at SS has its loads beyond 30 um from the
 driver moved to a repeater at their centroid. The tree builder left one
 branch buffer 100 um from the leaf buffers that it drove (run 06).
+
+The tree builder gives each of the 225 clock gates a subtree of its own and
+balances the gates against the ungated registers only coarsely. On run 08's
+placement the gated groups arrived 375 to 450 ps after the port at SS and the
+ungated registers 390 to 506 ps, a spread of 145 ps. The arrivals are
+therefore balanced after the tree is built. The target is the 99.5th
+percentile of the register arrivals at SS. A leaf branch more than 15 ps
+later than the target is fed from its parent's input net, up to three levels
+up. Every branch, and every group of registers on a net that also feeds
+branches, that arrives early by one or more steps of 22 ps gets a chain of
+BUFx4 delay buffers at its input. Three rounds of this took run 08's
+placement from 145 ps to 49 ps at SS and from 112 ps to 48 ps at FF, with
+439 delay buffers.
 
 Implementation
 --------------
@@ -301,6 +325,20 @@ was built from it, and its equivalence and RTL checks compare the layout
 with it. From this commit on, an RTL change needs a reason from a report, a
 review finding or a failing test, and its commit message cites it. The
 outline (311.04 x 155.52 um) is fixed with the RTL.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Failing test
+     - Change
+   * - Testbench run ``windows``: a delimiter in the first word after a
+       silent descriptor's window, and one in the first word after a burst
+       during which the next window passed, were missed by the lane and found
+       by the reference model (10 cases on four lanes).
+     - ``burst_ctrl`` searches every word outside a burst and checks the
+       window when the search ends, against the head of that cycle. The word
+       read while a missed descriptor leaves the queue is then judged for the
+       next one. The ``HUNT`` state is removed.
 
 Sizing
 ------

@@ -103,3 +103,23 @@ proc load_checkpoint {checkpoint} {
 
     read_sdc $flow_sdc
 }
+
+# Stage progress
+# A stage script calls start_stage once, and step_done after each step.
+proc start_stage {label} {
+    set ::stage_label $label
+    set ::stage_start [clock seconds]
+}
+
+proc step_done {name} {
+    puts [format "%s: %s done at %d s" $::stage_label $name [expr {[clock seconds] - $::stage_start}]]
+}
+
+# Worst slack of one scene, in ps
+proc scene_slack {delay scene} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        return "none"
+    }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}

@@ -5,20 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_checkpoint $flow_dir/4_place.odb
 
 set block [ord::get_db_block]
-set stage_start [clock seconds]
-proc step_done {name} {
-    global stage_start
-    puts [format "cts: %s done at %d s" $name [expr {[clock seconds] - $stage_start}]]
-}
-
-# Worst slack of one scene, in ps
-proc scene_slack {delay scene} {
-    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} {
-        return "none"
-    }
-    return [format %.1f [get_property [lindex $paths 0] slack]]
-}
+start_stage cts
 
 # Lift the SRAM clock pins off their nets
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
@@ -233,6 +220,199 @@ foreach net $clock_nets {
     incr repeaters
 }
 puts "cts: $repeaters clock repeaters"
+
+# Balance the core_clk arrivals
+# The tree builder balances the clock gates' subtrees against the register
+# tree only coarsely: on run 08's placement the gated groups arrived 375 to
+# 450 ps after the port at SS and the register tree 390 to 506 ps. Each branch
+# or group of sinks that arrives early gets a chain of delay buffers at its
+# input, sized from its latest sink's arrival against one target, in three
+# rounds of timing. A branch that arrives late is first moved one level up
+# the tree.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Record the tree below a net
+# Buffers and clock gates are branches. A dummy load that the builder added
+# has no output net and counts as neither a branch nor a sink.
+proc walk_tree {net} {
+    global tree_children tree_sinks tree_input tree_parent
+    set children {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set kind [$master getName]
+        if {![$master isBlock] && ([string match BUF* $kind] || [string match ICG* $kind])
+            && [[$iterm getMTerm] getName] in {A CLK}} {
+            set out [output_net $inst]
+            if {$out ne "NULL"} {
+                lappend children $inst
+                set tree_input($inst) $iterm
+                set tree_parent($inst) $net
+                walk_tree $out
+            }
+            continue
+        }
+        lappend sinks $iterm
+    }
+    set tree_children($net) $children
+    set tree_sinks($net) $sinks
+}
+
+# Find the latest and earliest sink arrival at SS below each net
+proc sink_arrival {iterm} {
+    set arrival [get_property [get_pins -quiet [$iterm getName]] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        return ""
+    }
+    return $arrival
+}
+
+proc subtree_arrivals {net} {
+    global tree_children tree_sinks branch_arrivals direct_late
+    set late -1e9
+    set early 1e9
+    set direct -1e9
+    foreach iterm $tree_sinks($net) {
+        set arrival [sink_arrival $iterm]
+        if {$arrival ne ""} {
+            set direct [expr {max($direct, $arrival)}]
+            set early [expr {min($early, $arrival)}]
+        }
+    }
+    set direct_late($net) $direct
+    set late $direct
+    foreach inst $tree_children($net) {
+        lassign [subtree_arrivals [output_net $inst]] branch_late branch_early
+        set branch_arrivals($inst) [list $branch_late $branch_early]
+        set late [expr {max($late, $branch_late)}]
+        set early [expr {min($early, $branch_early)}]
+    }
+    return [list $late $early]
+}
+
+# Put a chain of delay buffers ahead of some loads of a net
+proc insert_delay {net loads count location} {
+    global block delay_master delay_cells
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    set feed $net
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$delay_cells]
+        set out [odb::dbNet_create $block clknet_delay_$delay_cells]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation [lindex $location 0] [lindex $location 1]
+        $buffer setPlacementStatus PLACED
+        set feed $out
+        incr delay_cells
+    }
+    foreach iterm $loads {
+        $iterm connect $feed
+    }
+}
+
+# Delay every early branch and every early group of direct sinks
+proc place_delays {net shift target} {
+    global tree_children tree_sinks tree_input branch_arrivals direct_late delay_step
+    set count 0
+    if {$direct_late($net) > 0.0} {
+        set count [expr {int(floor(($target - $direct_late($net) - $shift) / $delay_step))}]
+    }
+    if {$count >= 1 && [llength $tree_children($net)]} {
+        insert_delay $net $tree_sinks($net) $count [[[lindex $tree_sinks($net) 0] getInst] getLocation]
+    }
+    foreach inst $tree_children($net) {
+        lassign $branch_arrivals($inst) late early
+        set count 0
+        if {$late > 0.0} {
+            set count [expr {int(floor(($target - $late - $shift) / $delay_step))}]
+        }
+        set added 0
+        if {$count >= 1} {
+            insert_delay $net [list $tree_input($inst)] $count [$inst getLocation]
+            set added [expr {$count * $delay_step}]
+        }
+        place_delays [output_net $inst] [expr {$shift + $added}] $target
+    }
+}
+
+proc read_tree {root_net} {
+    global tree_children tree_sinks tree_input tree_parent branch_arrivals direct_late
+    unset -nocomplain tree_children tree_sinks tree_input tree_parent branch_arrivals direct_late
+    estimate_parasitics -placement
+    walk_tree $root_net
+    return [subtree_arrivals $root_net]
+}
+
+# Choose the target
+# The target is the 99.5th percentile of the register arrivals, so that a
+# few late sinks do not set it for the whole tree.
+unset_timing_derate
+set root_net [[$block findBTerm core_clk] getNet]
+read_tree $root_net
+set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    get_property $pin arrival_max_rise
+}]]
+set balance_target [lindex $arrivals [expr {int([llength $arrivals] * 0.995)}]]
+
+# Move late leaf branches up the tree
+# A leaf branch more than 15 ps beyond the target is fed from its parent's
+# input net instead, which saves a buffer and its wire. This is repeated up to
+# three levels.
+set moved_up 0
+for {set level 0} {$level < 3} {incr level} {
+    set moves 0
+    foreach inst [array names tree_input] {
+        lassign $branch_arrivals($inst) late early
+        set parent_driver ""
+        foreach iterm [$tree_parent($inst) getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set parent_driver [$iterm getInst]
+            }
+        }
+        if {$late > $balance_target + 15.0 && ![llength $tree_children([output_net $inst])]
+            && $parent_driver ne "" && [string match BUF* [[$parent_driver getMaster] getName]]} {
+            set iterm $tree_input($inst)
+            $iterm disconnect
+            $iterm connect [[$parent_driver findITerm A] getNet]
+            incr moves
+        }
+    }
+    if {!$moves} {
+        break
+    }
+    incr moved_up $moves
+    read_tree $root_net
+}
+puts "cts: $moved_up moves of late leaf branches up the tree"
+
+# Insert the delay buffers
+# One BUFx4 stage adds about 22 ps at SS ahead of a clock buffer or a leaf
+# group. The count is rounded down, so a branch never passes the target.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_step 22.0
+set delay_cells 0
+for {set round 0} {$round < 3} {incr round} {
+    lassign [read_tree $root_net] late early
+    puts [format "cts: balance round %d, sinks %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers" \
+        $round $early $late $balance_target $delay_cells]
+    place_delays $root_net 0.0 $balance_target
+}
+lassign [read_tree $root_net] late early
+puts [format "cts: balanced, sinks %.1f to %.1f ps at SS, %d delay buffers" $early $late $delay_cells]
 
 # Legalize the clock buffers
 detailed_placement

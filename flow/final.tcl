@@ -5,11 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_checkpoint $flow_dir/5_route.odb
 
 set block [ord::get_db_block]
-set stage_start [clock seconds]
-proc step_done {name} {
-    global stage_start
-    puts [format "final: %s done at %d s" $name [expr {[clock seconds] - $stage_start}]]
-}
+start_stage final
 
 # Fill the rows
 # The fillers carry only the M1 rails, so they go in after routing without

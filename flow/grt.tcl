@@ -5,20 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_checkpoint $flow_dir/4_cts.odb
 
 set block [ord::get_db_block]
-set stage_start [clock seconds]
-proc step_done {name} {
-    global stage_start
-    puts [format "route: %s done at %d s" $name [expr {[clock seconds] - $stage_start}]]
-}
-
-# Worst slack of one scene, in ps
-proc scene_slack {delay scene} {
-    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} {
-        return "none"
-    }
-    return [format %.1f [get_property [lindex $paths 0] slack]]
-}
+start_stage route
 
 # Stop on overflow
 # Overflow left after global route costs hours in the detailed router, so
@@ -72,8 +59,11 @@ global_route -end_incremental -congestion_report_file $congestion_report
 step_done "repair_design"
 
 # Repair setup, then hold with the CTS stage's margin
+# Every setup pass after a slew repair skips buffer removal, because removing
+# buffers undid the slew repair in run 08 (7 buffers removed by its last
+# setup pass left one net at 197 ps at SS).
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 
 # Repair slew again
@@ -91,13 +81,24 @@ step_done "second slew repair"
 # setup pass after them left hold at -16.7 ps in run 08's first try, so hold
 # is repaired once more at the end.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 global_connect
 step_done "timing repair"
+
+# Repair slew last
+# Sizing and hold buffers can still leave a pin over the limit, and a slew
+# buffer costs less timing than a missed transition.
+estimate_parasitics -global_routing
+repair_design -slew_margin 25
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+global_connect
+step_done "last slew repair"
 check_overflow $congestion_report "after repair"
 
 # Report timing on global-route parasitics
@@ -113,7 +114,6 @@ set setup_wns [scene_slack max slow]
 set hold_wns [scene_slack min fast]
 set setup_tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts "route: after repair, setup WNS $setup_wns ps (TNS $setup_tns ps) at SS, hold WNS $hold_wns ps at FF"
-
 
 # Keep the figures for the route summary
 set channel [open $report_dir/5_1_grt_summary.rpt w]

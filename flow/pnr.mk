@@ -2,6 +2,7 @@
 
 FLOORPLAN_ODB := $(FLOW_DIR)/2_floorplan.odb
 PDN_ODB := $(FLOW_DIR)/3_pdn.odb
+GLOBAL_PLACE_ODB := $(FLOW_DIR)/4_1_global_place.odb
 PLACED_ODB := $(FLOW_DIR)/4_place.odb
 PLACE_IMAGE := $(REPORT_DIR)/4_place.png
 PNR_SETTINGS := platform=$(PLATFORM_DIR) threads=$(THREADS) openroad=$(shell $(OPENROAD) -version 2>/dev/null)
@@ -19,7 +20,9 @@ endef
 # The power grid does not read the constraints, so they are left out of its stamp.
 $(eval $(call stage_stamp,floorplan,flow/floorplan.tcl flow/common.tcl $(SYNTH_NETLIST),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,pdn,flow/pdn.tcl flow/common.tcl $(FLOORPLAN_ODB),$(PNR_SETTINGS)))
-$(eval $(call stage_stamp,place,flow/place.tcl flow/common.tcl $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl) $(filter %/bettong_fec.flow.sdc %/bettong_fec.common.sdc %/bettong_fec.ports.sdc,$(SDC_FILES)) $(PDN_ODB),$(PNR_SETTINGS)))
+PLACE_SDC_FILES := $(filter %/bettong_fec.flow.sdc %/bettong_fec.common.sdc %/bettong_fec.ports.sdc,$(SDC_FILES))
+$(eval $(call stage_stamp,global_place,flow/global_place.tcl flow/common.tcl $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl) $(PLACE_SDC_FILES) $(PDN_ODB),$(PNR_SETTINGS)))
+$(eval $(call stage_stamp,place,flow/place.tcl flow/common.tcl $(PLACE_SDC_FILES) $(GLOBAL_PLACE_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,image,flow/image.tcl $(PLACED_ODB),$(PNR_SETTINGS)))
 
 # Stages
@@ -28,6 +31,9 @@ $(FLOORPLAN_ODB): $(STAMP_DIR)/floorplan.hash
 
 $(PDN_ODB): $(STAMP_DIR)/pdn.hash
 	$(call run_stage,3_pdn,flow/pdn.tcl)
+
+$(GLOBAL_PLACE_ODB): $(STAMP_DIR)/global_place.hash
+	$(call run_stage,4_1_global_place,flow/global_place.tcl)
 
 $(PLACED_ODB): $(STAMP_DIR)/place.hash
 	$(call run_stage,4_place,flow/place.tcl)
@@ -40,7 +46,8 @@ $(PLACE_IMAGE): $(STAMP_DIR)/image.hash
 
 floorplan: $(FLOORPLAN_ODB)
 pdn: $(PDN_ODB)
+global-place: $(GLOBAL_PLACE_ODB)
 place: $(PLACED_ODB)
 image: $(PLACE_IMAGE)
 
-.PHONY: floorplan pdn place image
+.PHONY: floorplan pdn global-place place image

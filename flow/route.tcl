@@ -5,11 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_checkpoint $flow_dir/5_1_grt.odb
 
 set block [ord::get_db_block]
-set stage_start [clock seconds]
-proc step_done {name} {
-    global stage_start
-    puts [format "route: %s done at %d s" $name [expr {[clock seconds] - $stage_start}]]
-}
+start_stage route
 
 # Antennas are only checked after routing, because the kit's LEF has no
 # antenna rules and no diode cell to repair with.
