@@ -8,7 +8,7 @@ OWN_PLACE_DB ?= $(PLACED_ODB)
 OWN_FINAL_DB ?= $(FINAL_ODB)
 OWN_NETLIST ?= $(SYNTH_NETLIST)
 OWN_PLACE_CHECKS := outline_util pin_sides slvt_share
-OWN_FINAL_CHECKS := outline_util pin_sides slvt_share hold_buffers clock_skew
+OWN_FINAL_CHECKS := outline_util pin_sides slvt_share hold_buffers clock_skew pin_order
 
 # $(call own_checks,DATABASE,CHECKS) runs every check, then fails if any of them failed.
 # The pin order is written next to the logs under the database's stage name.
@@ -36,7 +36,7 @@ four-state: $(OWN_NETLIST)
 
 # Run each check on a bad input, and fail unless it reports the fault
 # The placed database has no clock tree, which is the bad input for clock_skew.
-OWN_FAULTS := outline_util:die_widened pin_sides:pins_moved slvt_share:slvt_swapped hold_buffers:hold_added clock_skew:
+OWN_FAULTS := outline_util:die_widened pin_sides:pins_moved slvt_share:slvt_swapped hold_buffers:hold_added clock_skew: pin_order:pins_swapped
 
 own-fault: $(OWN_PLACE_DB) $(OWN_NETLIST)
 	@mkdir -p $(OWN_DIR)
