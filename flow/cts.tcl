@@ -373,6 +373,7 @@ set balance_target [lindex $arrivals [expr {int([llength $arrivals] * 0.995)}]]
 # input net instead, which saves a buffer and its wire. This is repeated up to
 # three levels.
 set moved_up 0
+set removed_parents 0
 for {set level 0} {$level < 3} {incr level} {
     set moves 0
     foreach inst [array names tree_input] {
@@ -389,6 +390,14 @@ for {set level 0} {$level < 3} {incr level} {
             $iterm disconnect
             $iterm connect [[$parent_driver findITerm A] getNet]
             incr moves
+
+            # Remove the parent once it drives nothing
+            set parent_net [output_net $parent_driver]
+            if {[llength [$parent_net getITerms]] == 1} {
+                odb::dbInst_destroy $parent_driver
+                odb::dbNet_destroy $parent_net
+                incr removed_parents
+            }
         }
     }
     if {!$moves} {
@@ -397,7 +406,7 @@ for {set level 0} {$level < 3} {incr level} {
     incr moved_up $moves
     read_tree $root_net
 }
-puts "cts: $moved_up moves of late leaf branches up the tree"
+puts "cts: $moved_up moves of late leaf branches up the tree, $removed_parents emptied buffers removed"
 
 # Insert the delay buffers
 # One BUFx4 stage adds about 22 ps at SS ahead of a clock buffer or a leaf

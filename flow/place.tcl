@@ -137,9 +137,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Measure the core and the free rows
+# The SDC's own variable core holds the clock arguments, so the core area
+# goes by another name here.
+set core_box [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core_box xMin]]
+set core_area [expr {[ord::dbu_to_microns [$core_box dx]] * [ord::dbu_to_microns [$core_box dy]]}]
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+
 # Measure density by column
 set columns {0 0 0 0 0}
-set column_width [expr {[ord::dbu_to_microns [$core dx]] / 5}]
+set column_width [expr {[ord::dbu_to_microns [$core_box dx]] / 5}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
