@@ -113,6 +113,7 @@ scan-sim: $(PLACED_ODB)
 
 # Later stages and the project's own checks
 include flow/route.mk
+include flow/handoff.mk
 include flow/own.mk
 include flow/doc.mk
 

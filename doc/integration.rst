@@ -5,7 +5,9 @@ Bettong-FEC (``bettong_fec``) decodes the upstream bursts of four XGS-PON
 ports and carries the neighbouring quad's 256-bit downstream bus through one
 register stage. It is a flat ASAP7 block of 311.04 x 155.52 um with 16 SRAM
 macros. You receive it as GDS, LEF, Liberty models at SS and FF, netlist,
-SPEF and the constraints of mode ``func``, all written by ``make handoff``.
+SPEF for SS and FF, and the constraints of modes ``func`` and ``shift``, all
+written and read back by ``make handoff``. The SS and FF SPEF are the same
+extraction, because the kit has one set of extraction rules.
 
 The figures here come from run 08, the last full build, unless a row says
 otherwise. A new run renews them, and its record and the table *Targets and
@@ -288,9 +290,12 @@ Abstracts and estimates
 The LEF and Liberty abstracts carry no on-chip variation. The block was
 signed off with a 5% derate on cell and net delays, early and late, and with
 10% on the SRAM macros, which have only a typical view. You must apply your
-own derates, at least these, to the block's arcs. Note that the constraints
-copied with the abstracts source ``/opt/signoff/sdc.tcl``, which must be
-present where they are read.
+own derates, at least these, to the block's arcs.
+
+The constraints of each mode stand alone and source no other file. Each
+port budget counts from the clock pin of one register, named by
+``-reference_pin``, whose arrival is nearest the mean arrival of its clock
+at both corners. The header of each file gives those mean arrivals in ps.
 
 The SRAM macros have timing and power views at the typical corner only.
 Every figure that rests on them is an estimate: the power (133.6 mW in run
@@ -322,7 +327,8 @@ ECO revision has not been built yet (see Known weaknesses).
        most 4% of instances), and at most 2% of instances moved
 
 The LEF, the pin order and the port budgets of the ECO revision are the
-base's, so you replace only its GDS, netlist, SPEF and Liberty models. Run ``make
+base's, so you replace only its GDS, netlist, SPEF, Liberty models and
+constraints. Run ``make
 own-pin-order`` with ``OWN_DB`` set to the ECO database to confirm the pins.
 
 Known weaknesses

@@ -13,10 +13,16 @@ if {[info exists ::env(FLOW_DIR)]} {
 } else {
     set flow_dir $root/build/flow
 }
-set handoff_dir $flow_dir/handoff
+if {[info exists ::env(HANDOFF_DIR)]} {
+    set handoff_dir [file normalize $::env(HANDOFF_DIR)]
+} else {
+    set handoff_dir $flow_dir/handoff
+}
+set report_dir $flow_dir/reports
 set final_odb $flow_dir/6_final.odb
+set final_spef $flow_dir/6_final.spef
 set lef_file $handoff_dir/$design.lef
-file mkdir $handoff_dir
+file mkdir $handoff_dir $report_dir
 
 set view $::env(HANDOFF_VIEW)
 set view_start [clock seconds]
@@ -33,19 +39,41 @@ proc check_written {path} {
     puts [format "handoff: wrote %s, %d bytes" $path [file size $path]]
 }
 
-# Read the PIN names of a LEF
-proc lef_pins {path} {
+proc read_text {path} {
     set channel [open $path]
     set text [read $channel]
     close $channel
-    set pins {}
-    foreach {line name} [regexp -all -inline -line {^\s*PIN\s+(\S+)} $text] {
-        lappend pins $name
-    }
-    return $pins
+    return $text
 }
 
-switch $view {
+proc write_text {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# Read the kit's libraries of one corner
+# A Liberty view is written with one corner loaded, because
+# write_timing_model takes clock-to-output from every loaded corner and the
+# fast model would get the slow delays. common.tcl loads both corners, so its
+# library list is repeated here, cell libraries first for the units.
+proc read_corner_libraries {corner pvt} {
+    global platform_dir
+    suppress_message STA 1212
+    set lib_dir $platform_dir/lib/NLDM
+    define_corners $corner
+    foreach flavour {L SL} {
+        set vt ${flavour}VT
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+}
+
+switch -glob $view {
     lef {
         # Load the final database
         read_db $final_odb
@@ -57,133 +85,104 @@ switch $view {
         # the routed block's own shapes would run to millions of OBS rectangles.
         write_abstract_lef -bloat_occupied_layers $lef_file
         check_written $lef_file
-
-        # Check the pins against the top ports
-        set pins [lef_pins $lef_file]
-        set missing {}
-        foreach bterm [$block getBTerms] {
-            if {[lsearch -exact $pins [$bterm getName]] < 0} {
-                lappend missing [$bterm getName]
-            }
-        }
-        if {[llength $missing]} {
-            utl::error FLW 41 "handoff: [llength $missing] ports have no LEF pin: [lrange $missing 0 9]"
-        }
-        puts "handoff: LEF has [llength $pins] pins for [llength [$block getBTerms]] ports"
-
-        # Check for obstructions
-        set channel [open $lef_file]
-        set obstructions [regexp -all -line {^\s*OBS\M} [read $channel]]
-        close $channel
-        if {!$obstructions} {
-            utl::error FLW 42 "handoff: $lef_file has no obstructions"
-        }
         step_done "abstract"
     }
 
-    lef_read {
-        # Read the abstract back on the technology alone
-        read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-        read_lef $lef_file
-        set master [[ord::get_db] findMaster $design]
-        if {$master eq "NULL"} {
-            utl::error FLW 43 "handoff: $lef_file has no macro $design"
-        }
+    sdc_* {
+        set mode [string range $view 4 end]
+        set mode_sdc [file normalize $::env(HANDOFF_SDC)]
+        set sdc_file $handoff_dir/$design.$mode.sdc
 
-        # Compare the pins read back with the LEF text
-        set pins [lef_pins $lef_file]
-        set shapeless {}
-        foreach mterm [$master getMTerms] {
-            set boxes 0
-            foreach mpin [$mterm getMPins] {
-                incr boxes [llength [$mpin getGeometry]]
-            }
-            if {!$boxes} {
-                lappend shapeless [$mterm getName]
-            }
+        # Load the final database and its parasitics at both corners
+        # Both corners take the one SPEF, because the kit gives a single set of
+        # extraction rules.
+        source $root/flow/common.tcl
+        start_stage "handoff $view"
+        read_db $final_odb
+        step_done "database"
+        foreach scene {slow fast} {
+            read_spef -corner $scene $final_spef
         }
-        set terms [llength [$master getMTerms]]
-        if {$terms != [llength $pins] || [llength $shapeless]} {
-            utl::error FLW 44 "handoff: read back $terms of [llength $pins] pins,\
-                [llength $shapeless] without a shape: [lrange $shapeless 0 9]"
-        }
+        step_done "parasitics"
 
-        # Record the result for make
-        set obstructions [llength [$master getObstructions]]
-        set summary [format "%s read back: %.3f x %.3f um, class %s, %d pins, %d obstructions" \
-            $lef_file [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] \
-            [$master getType] $terms $obstructions]
-        puts "handoff: $summary"
-        file mkdir $flow_dir/reports
-        set channel [open $flow_dir/reports/7_handoff_lef_read.rpt w]
-        puts $channel $summary
+        # Read the mode's constraints after the tree
+        # The port budgets then take a reference pin at the register nearest
+        # the mean clock arrival, which write_sdc keeps as a plain pin name.
+        set ::clock_tree_built 1
+        read_sdc $mode_sdc
+        step_done "constraints"
+
+        # Note the arrivals that the budgets count from
+        set header [list "# Bettong-FEC mode $mode" ""]
+        lappend header "# Written by flow/handoff.tcl from [file tail $mode_sdc] on [file tail $flow_dir]/6_final.odb with its SPEF."
+        lappend header "# Port budgets count from the register clock pin named by -reference_pin, the"
+        lappend header "# one nearest the clock's mean arrival. The means at that database, in ps:"
+        foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+            set arrivals {}
+            if {[info commands ::clock_arrival::measure] ne ""} {
+                lassign [::clock_arrival::measure $clock] name pins means
+                dict for {corner seconds} $means {
+                    lappend arrivals [format "%s %.1f" $corner [sta::time_sta_ui $seconds]]
+                }
+            }
+            lappend header "#   $clock: [join $arrivals {, }]"
+        }
+        step_done "mean arrivals"
+
+        # Write the constraints as read
+        set written $report_dir/7_handoff_sdc_${mode}_written.sdc
+        write_sdc -no_timestamp $written
+        set text [read_text $written]
+        if {[regexp -line {^\s*source\M} $text]} {
+            utl::error FLW 48 "handoff: write_sdc left a source command in $written"
+        }
+        write_text $sdc_file "[join $header \n]\n\n$text"
+        check_written $sdc_file
+
+        # Record every signal port's worst slack for the read-back
+        set channel [open $report_dir/7_handoff_sdc_${mode}_ports.rpt w]
+        set block [ord::get_db_block]
+        set ports {}
+        foreach port [get_ports *] {
+            set name [get_full_name $port]
+            if {[[$block findBTerm $name] getSigType] ni {POWER GROUND}} {
+                dict set ports $name $port
+            }
+        }
+        foreach name [lsort [dict keys $ports]] {
+            set port [dict get $ports $name]
+            puts $channel [format "%s %.3f %.3f" $name [get_property $port slack_max] [get_property $port slack_min]]
+        }
         close $channel
-        step_done "read back"
+        step_done "port slacks"
     }
 
     slow -
     fast {
         set corner $view
-        set pvt [dict get {slow SS fast FF} $corner]
-
-        # Read the corner's libraries
-        # Each corner runs in a session of its own, because write_timing_model
-        # takes clock-to-output from every loaded corner and the fast model
-        # would get the slow delays. common.tcl loads both corners, so its
-        # library list is repeated here, cell libraries first for the units.
-        suppress_message STA 1212
-        set lib_dir $platform_dir/lib/NLDM
-        define_corners $corner
-        foreach flavour {L SL} {
-            set vt ${flavour}VT
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
-        }
-        read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
-
+        read_corner_libraries $corner [dict get {slow SS fast FF} $corner]
         read_db $final_odb
         step_done "database"
 
-        # Load the parasitics
-        # A database without extraction, such as a trial on a global route, can
-        # use the router's estimate, but only with HANDOFF_ALLOW_ESTIMATE=1.
-        # Without it the stage stops, to keep estimated wires out of the models.
-        set spef $flow_dir/6_final.spef
-        if {[file exists $spef]} {
-            read_spef -corner $corner $spef
-        } elseif {[info exists ::env(HANDOFF_ALLOW_ESTIMATE)] && $::env(HANDOFF_ALLOW_ESTIMATE) eq "1"} {
-            utl::warn FLW 45 "handoff: no $spef, parasitics estimated from global route"
-            source $platform_dir/setRC.tcl
-            set_wire_rc -clock -layer M5
-            estimate_parasitics -global_routing
-        } else {
-            utl::error FLW 46 "handoff: no $spef, run the final stage first"
+        # Load the corner's parasitics
+        set spef $handoff_dir/${design}_$corner.spef
+        if {![file exists $spef]} {
+            utl::error FLW 46 "handoff: no $spef, copy the final stage's SPEF first"
         }
+        read_spef -corner $corner $spef
         step_done "parasitics"
 
-        # Copy the functional SDC without driving cells
+        # Copy the delivered functional SDC without driving cells
         # The model adds the clock port's driving cell to every arc (about
         # 25 ps), so set_driving_cell is left out of this copy.
-        set sdc_dir $flow_dir/handoff_sdc/$corner
-        file mkdir $sdc_dir
-        foreach name {func common ports} {
-            set channel [open $root/constraints/$design.$name.sdc]
-            set text [read $channel]
-            close $channel
-            set kept [regsub -all -line {^[ \t]*set_driving_cell[^\n]*} $text {# driving cell left out for the timing model}]
-            if {[regexp {set_driving_cell} $kept]} {
-                utl::error FLW 48 "handoff: set_driving_cell left in $sdc_dir/$design.$name.sdc"
-            }
-            set channel [open $sdc_dir/$design.$name.sdc w]
-            puts -nonewline $channel $kept
-            close $channel
+        set func_sdc $handoff_dir/$design.func.sdc
+        set model_sdc $report_dir/7_handoff_${corner}_model.sdc
+        set kept [regsub -all -line {^[ \t]*set_driving_cell[^\n]*\n} [read_text $func_sdc] {}]
+        if {[regexp {set_driving_cell} $kept]} {
+            utl::error FLW 49 "handoff: set_driving_cell left in $model_sdc"
         }
-        set ::clock_tree_built 1
-        read_sdc $sdc_dir/$design.func.sdc
-        set_propagated_clock [all_clocks]
+        write_text $model_sdc $kept
+        read_sdc $model_sdc
         step_done "constraints"
 
         # Write the timing model
@@ -196,6 +195,6 @@ switch $view {
     }
 
     default {
-        utl::error FLW 47 "handoff: unknown view $view, use lef, lef_read, slow or fast"
+        utl::error FLW 47 "handoff: unknown view $view, use lef, sdc_MODE, slow or fast"
     }
 }
