@@ -300,9 +300,11 @@ percentile of the register arrivals at SS. A leaf branch more than 15 ps
 later than the target is fed from its parent's input net, up to three levels
 up. Every branch, and every group of registers on a net that also feeds
 branches, that arrives early by one or more steps of 22 ps gets a chain of
-BUFx4 delay buffers at its input. Three rounds of this took run 08's
-placement from 145 ps to 49 ps at SS and from 112 ps to 48 ps at FF, with
-439 delay buffers.
+BUFx4 delay buffers at its input, whose last buffer is a BUFx8 ahead of a
+group of registers. A delay buffer behind which a branch ends more than half
+a step late is taken out in the next round. Four rounds of this took run
+09's placement from 96 ps to 41 ps at SS and from 63 ps to 33 ps at FF, with
+about 480 delay buffers.
 
 Implementation
 --------------

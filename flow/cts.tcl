@@ -302,14 +302,21 @@ proc subtree_arrivals {net} {
 }
 
 # Put a chain of delay buffers ahead of some loads of a net
-proc insert_delay {net loads count location} {
+# The last buffer of a chain ahead of a group of registers is a BUFx8, as the
+# tree's leaf buffers are, because a BUFx4 with twenty flops to drive is far
+# slower than the 22 ps step and lands the group late (run 09's tree stage).
+proc insert_delay {net loads count location {last_master ""}} {
     global block delay_master delay_cells
     foreach iterm $loads {
         $iterm disconnect
     }
     set feed $net
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$delay_cells]
+        set master $delay_master
+        if {$index == $count - 1 && $last_master ne ""} {
+            set master $last_master
+        }
+        set buffer [odb::dbInst_create $block $master clkbuf_delay_$delay_cells]
         set out [odb::dbNet_create $block clknet_delay_$delay_cells]
         $out setSigType CLOCK
         [$buffer findITerm A] connect $feed
@@ -327,18 +334,35 @@ proc insert_delay {net loads count location} {
 # Delay every early branch and every early group of direct sinks
 proc place_delays {net shift target} {
     global tree_children tree_sinks tree_input branch_arrivals direct_late delay_step
+    global group_master delay_margin removed_delays
     set count 0
     if {$direct_late($net) > 0.0} {
-        set count [expr {int(floor(($target - $direct_late($net) - $shift) / $delay_step))}]
+        set count [expr {int(floor(($target - $delay_margin - $direct_late($net) - $shift) / $delay_step))}]
     }
     if {$count >= 1 && [llength $tree_children($net)]} {
-        insert_delay $net $tree_sinks($net) $count [[[lindex $tree_sinks($net) 0] getInst] getLocation]
+        insert_delay $net $tree_sinks($net) $count [[[lindex $tree_sinks($net) 0] getInst] getLocation] $group_master
     }
     foreach inst $tree_children($net) {
         lassign $branch_arrivals($inst) late early
+
+        # Take out a delay buffer that a branch overshot with
+        if {[string match clkbuf_delay_* [$inst getName]] && $late + $shift > $target + $delay_step / 2} {
+            set out [output_net $inst]
+            foreach iterm [$out getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out
+            incr removed_delays
+            continue
+        }
+
         set count 0
         if {$late > 0.0} {
-            set count [expr {int(floor(($target - $late - $shift) / $delay_step))}]
+            set count [expr {int(floor(($target - $delay_margin - $late - $shift) / $delay_step))}]
         }
         set added 0
         if {$count >= 1} {
@@ -410,18 +434,24 @@ puts "cts: $moved_up moves of late leaf branches up the tree, $removed_parents e
 
 # Insert the delay buffers
 # One BUFx4 stage adds about 22 ps at SS ahead of a clock buffer or a leaf
-# group. The count is rounded down, so a branch never passes the target.
+# group. The count is rounded down with 3 ps to spare, and a delay buffer
+# behind which a branch ends more than half a step past the target is taken
+# out again in the next round.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set group_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set delay_step 22.0
+set delay_margin 3.0
 set delay_cells 0
-for {set round 0} {$round < 3} {incr round} {
+set removed_delays 0
+for {set round 0} {$round < 4} {incr round} {
     lassign [read_tree $root_net] late early
-    puts [format "cts: balance round %d, sinks %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers" \
-        $round $early $late $balance_target $delay_cells]
+    puts [format "cts: balance round %d, sinks %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers, %d taken out" \
+        $round $early $late $balance_target $delay_cells $removed_delays]
     place_delays $root_net 0.0 $balance_target
 }
 lassign [read_tree $root_net] late early
-puts [format "cts: balanced, sinks %.1f to %.1f ps at SS, %d delay buffers" $early $late $delay_cells]
+puts [format "cts: balanced, sinks %.1f to %.1f ps at SS, %d delay buffers, %d taken out" \
+    $early $late $delay_cells $removed_delays]
 
 # Legalize the clock buffers
 detailed_placement
