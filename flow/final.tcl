@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint $flow_dir/5_route.odb
+# Load the routed database, after the post-route ECO unless told otherwise
+set final_input $flow_dir/5_3_eco.odb
+if {[info exists ::env(FINAL_INPUT)]} {
+    set final_input [file normalize $::env(FINAL_INPUT)]
+}
+load_checkpoint $final_input
 
 set block [ord::get_db_block]
 start_stage final

@@ -3,6 +3,7 @@
 CTS_ODB := $(FLOW_DIR)/4_cts.odb
 GRT_ODB := $(FLOW_DIR)/5_1_grt.odb
 ROUTE_ODB := $(FLOW_DIR)/5_route.odb
+POST_ROUTE_ECO_ODB := $(FLOW_DIR)/5_3_eco.odb
 FINAL_ODB := $(FLOW_DIR)/6_final.odb
 FLOW_SDC_FILES := $(filter %/bettong_fec.flow.sdc %/bettong_fec.common.sdc %/bettong_fec.ports.sdc,$(SDC_FILES)) /opt/signoff/sdc.tcl
 FINAL_SETTINGS := $(PNR_SETTINGS) klayout=$(shell klayout -v 2>/dev/null)
@@ -11,7 +12,8 @@ FINAL_SETTINGS := $(PNR_SETTINGS) klayout=$(shell klayout -v 2>/dev/null)
 $(eval $(call stage_stamp,cts,flow/cts.tcl flow/common.tcl $(FLOW_SDC_FILES) $(PLACED_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,grt,flow/grt.tcl flow/common.tcl $(FLOW_SDC_FILES) $(CTS_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,route,flow/route.tcl flow/common.tcl $(GRT_ODB),$(PNR_SETTINGS)))
-$(eval $(call stage_stamp,final,flow/final.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ROUTE_ODB),$(FINAL_SETTINGS)))
+$(eval $(call stage_stamp,post_route_eco,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ROUTE_ODB),$(PNR_SETTINGS)))
+$(eval $(call stage_stamp,final,flow/final.tcl flow/common.tcl $(FLOW_SDC_FILES) $(POST_ROUTE_ECO_ODB),$(FINAL_SETTINGS)))
 
 # Stages
 # The final stage also writes 6_final.def, 6_final.v, 6_final.spef and 6_final.gds.
@@ -24,6 +26,13 @@ $(GRT_ODB): $(STAMP_DIR)/grt.hash
 $(ROUTE_ODB): $(STAMP_DIR)/route.hash
 	$(call run_stage,5_route,flow/route.tcl)
 
+# Repair the last slew, setup and hold misses on extracted parasitics
+$(POST_ROUTE_ECO_ODB): private export ECO_INPUT := $(ROUTE_ODB)
+$(POST_ROUTE_ECO_ODB): private export ECO_OUTPUT := $(POST_ROUTE_ECO_ODB)
+$(POST_ROUTE_ECO_ODB): $(STAMP_DIR)/post_route_eco.hash
+	$(call run_stage,5_3_eco,flow/eco.tcl)
+
+$(FINAL_ODB): private export FINAL_INPUT := $(POST_ROUTE_ECO_ODB)
 $(FINAL_ODB): $(STAMP_DIR)/final.hash
 	$(call run_stage,6_final,flow/final.tcl)
 
@@ -40,8 +49,9 @@ $(FINAL_IMAGE): $(STAMP_DIR)/final_image.hash
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
+post-route-eco: $(POST_ROUTE_ECO_ODB)
 final: $(FINAL_ODB)
 final-image: $(FINAL_IMAGE)
 
-.PHONY: cts grt route final final-image
+.PHONY: cts grt route post-route-eco final final-image
 

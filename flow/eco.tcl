@@ -1,0 +1,411 @@
+# Post-route ECO
+
+source [file join [file dirname [info script]] common.tcl]
+
+if {![info exists ::env(ECO_INPUT)] || ![file exists $::env(ECO_INPUT)]} {
+    utl::error FLW 40 "eco: set ECO_INPUT to a routed database"
+}
+set eco_input [file normalize $::env(ECO_INPUT)]
+if {[info exists ::env(ECO_OUTPUT)]} {
+    set eco_output [file normalize $::env(ECO_OUTPUT)]
+} else {
+    set eco_output $flow_dir/5_3_eco.odb
+}
+if {[info exists ::env(ECO_SDC)]} {
+    set eco_sdc [lmap sdc $::env(ECO_SDC) {file normalize $sdc}]
+} else {
+    set eco_sdc [list $flow_sdc]
+}
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+set stage_start [clock seconds]
+proc step_done {name} {
+    global stage_start
+    puts [format "eco: %s done at %d s" $name [expr {[clock seconds] - $stage_start}]]
+}
+
+# Worst slack of one scene, in ps
+proc scene_slack {delay scene} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        return "none"
+    }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# Count pins over the slew limit in one scene
+proc slew_violators {scene report_file} {
+    report_check_types -max_slew -violators -scenes $scene -digits 1 > $report_file
+    set channel [open $report_file]
+    set count [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Read parasitics and constraints
+proc time_with {spef} {
+    global eco_sdc
+    foreach scene {slow fast} {
+        read_spef -corner $scene $spef
+    }
+    set ::clock_tree_built 1
+    foreach sdc $eco_sdc {
+        read_sdc $sdc
+    }
+    set_propagated_clock [all_clocks]
+}
+
+proc report_state {label} {
+    global report_dir
+    set setup [scene_slack max slow]
+    set hold_fast [scene_slack min fast]
+    set hold_slow [scene_slack min slow]
+    set slew_slow [slew_violators slow $report_dir/5_3_eco_${label}_slew_slow.rpt]
+    set slew_fast [slew_violators fast $report_dir/5_3_eco_${label}_slew_fast.rpt]
+    puts "eco: $label, setup WNS $setup ps at SS, hold WNS $hold_fast ps at FF and $hold_slow ps at SS,\
+        $slew_slow pins over the slew limit at SS and $slew_fast at FF"
+    return [list $setup $hold_fast $hold_slow $slew_slow $slew_fast]
+}
+
+# Wait for memory before routing
+# The ECO's detailed route peaked at 24 GB on four threads on run 08, and
+# other runs can share the machine.
+proc wait_for_memory {gigabytes} {
+    while {1} {
+        regexp -line {^Mem:\s+(\S+\s+){5}(\d+)} [exec free -g] -> unused available
+        if {$available >= $gigabytes} {
+            puts "eco: $available GB available"
+            return
+        }
+        puts "eco: $available GB available, waiting for $gigabytes"
+        after 60000
+    }
+}
+
+# Load the routed database
+puts "eco: loading $eco_input"
+read_db $eco_input
+apply_design_settings
+apply_routing_layers
+set block [ord::get_db_block]
+
+# Remove fillers
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        incr fillers
+    }
+}
+if {$fillers} {
+    remove_fillers
+}
+puts "eco: $fillers fillers removed"
+
+# Keep every instance's master and place
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+puts "eco: [dict size $start_cells] instances at the start"
+
+# Extract the input in a session of its own
+# extract_parasitics drops the router's patches from the wires in memory
+# (all 214,576 of run 08's routed database), and a detailed route after it
+# grew past two million markers in the first ECO attempt on run 08. This
+# session therefore only reads the SPEF, from ECO_SPEF when it belongs to
+# the input.
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+    set start_spef [file normalize $::env(ECO_SPEF)]
+} else {
+    set start_spef $flow_dir/5_3_eco_start.spef
+    set extract_script $flow_dir/5_3_eco_extract.tcl
+    set channel [open $extract_script w]
+    puts $channel [list read_db $eco_input]
+    puts $channel [list define_process_corner -ext_model_index 0 X]
+    puts $channel [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
+    puts $channel [list write_spef $start_spef]
+    close $channel
+    exec openroad -no_init -no_splash -exit -threads $threads $extract_script >@ stdout 2>@ stderr
+}
+time_with $start_spef
+step_done "start parasitics"
+
+# Report the start
+set report_file $report_dir/5_3_eco_start.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $report_file
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 >> $report_file
+report_tns -max -digits 1 >> $report_file
+set start_figures [report_state start]
+
+# Estimate changed nets from their Steiner trees
+# With the SPEF alone the resizer sees no wire on a net that it changes
+# (EST-0027). In the first base trial on run 08 its new buffers then read
+# 209 ps after routing against 120. Unchanged nets keep the SPEF.
+est::set_parasitics_src placement
+
+# Repair slew and capacitance
+# The parasitics are extracted, so the margin only covers the small detours
+# that the router takes around new cells.
+set slew_margin 10
+repair_design -slew_margin $slew_margin
+step_done "repair_design"
+
+# Upsize clock drivers over the slew limit
+# repair_design leaves clock nets alone. Under the 90 ps limit of run 08, a
+# clock gate's long output wire and a repeater that drives two SRAM clock
+# pins (50 fF) were over it. Each such driver takes the next size, which
+# keeps the tree's topology, for at most three rounds.
+set size_steps {
+    BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+    ICGx1 ICGx2 ICGx3 ICGx4 ICGx5
+}
+set clock_resized [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    foreach scene {slow fast} {
+        set slew_report $report_dir/5_3_eco_clock_slew_$scene.rpt
+        report_check_types -max_slew -violators -scenes $scene -digits 1 > $slew_report
+        set channel [open $slew_report]
+        set lines [read $channel]
+        close $channel
+        foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $lines] {
+            set pin [get_pins -quiet $pin_name]
+            if {![llength $pin]} {
+                continue
+            }
+            set net_name [get_full_name [get_nets -of_objects $pin]]
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+            }
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [[$iterm getInst] getName] $pin_name
+                }
+            }
+        }
+    }
+    set changed 0
+    dict for {name pin_name} $drivers {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.+)(_ASAP7_75t_S?L)$} $master -> size flavour]} {
+            continue
+        }
+        set step [lsearch -exact $size_steps $size]
+        set next [lindex $size_steps [expr {$step + 1}]]
+        if {$step < 0 || $next eq "" || [string range $next 0 2] ne [string range $size 0 2]} {
+            puts "eco: $pin_name is slow on a clock net, and $name ($master) has no larger size"
+            continue
+        }
+        replace_cell $name $next$flavour
+        dict set clock_resized $name $next$flavour
+        puts "eco: $name $master -> $next$flavour for $pin_name"
+        incr changed
+    }
+    if {!$changed} {
+        break
+    }
+}
+puts "eco: [dict size $clock_resized] clock drivers resized"
+
+# Repair setup, then hold
+# Repair stops short of removing buffers, so that no start instance is lost.
+set setup_margin 2
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+set hold_margin 3
+set hold_buffer_percent 3
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
+step_done "repair_timing"
+
+# Find new, resized and moved instances
+proc count_changes {} {
+    global block start_cells
+    set added {}
+    set resized {}
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} {
+            lappend added $inst
+            continue
+        }
+        lassign [dict get $start_cells $name] master location orient
+        if {$master ne [[$inst getMaster] getName]} {
+            lappend resized $inst
+        }
+        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+            lappend moved $inst
+        }
+    }
+    set removed [expr {[dict size $start_cells] - ([llength [$block getInsts]] - [llength $added])}]
+    return [list $added $resized $moved $removed]
+}
+
+lassign [count_changes] added resized moved removed
+puts "eco: after repair, [llength $added] instances added, [llength $resized] resized, [llength $moved] moved, $removed removed"
+
+# Leave the database as it came when nothing changed
+# The copy is dated now, because make would otherwise find it older than the
+# stage's stamp and run the stage again.
+if {![llength $added] && ![llength $resized] && ![llength $moved] && !$removed} {
+    file copy -force $eco_input $eco_output
+    file mtime $eco_output [clock seconds]
+    puts "eco: nothing to repair, $eco_output is a copy of the input"
+    set channel [open $report_dir/5_3_eco_summary.rpt w]
+    puts $channel "no repair needed, output equal to the input"
+    close $channel
+    step_done "eco stage"
+    exit
+}
+
+# Legalize only new and resized cells
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+        lassign [dict get $start_cells $name] master location orient
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement -report_file_name $report_dir/5_3_eco_placement.rpt
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $report_dir/5_3_eco_check.rpt
+step_done "legalization"
+
+# Unroute every net whose pins changed or moved
+lassign [count_changes] added resized moved removed
+set touched_nets [dict create]
+foreach inst [concat $added $resized $moved] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched_nets] nets to reroute"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+step_done "global route"
+
+# Route in detail
+# A pin that loses its access point stops the router with DRT-1231, also on
+# nets that the ECO did not touch. Those nets are unrouted as well and the
+# router is run once more.
+set drc_report $report_dir/5_3_eco_drc.rpt
+set memory_needed 26
+for {set attempt 1} {1} {incr attempt} {
+    # Wait only before the first run, because the session keeps the router's
+    # memory after a failed one and would wait for itself.
+    if {$attempt == 1} {
+        wait_for_memory $memory_needed
+    }
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt > 1 || ![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set access_nets [dict create]
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
+        foreach token [regexp -all -inline {[^\s(),]+} $line] {
+            set net [$block findNet $token]
+            if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $token -> inst_name term_name]} {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL" && [$inst findITerm $term_name] ne "NULL"} {
+                    set net [[$inst findITerm $term_name] getNet]
+                }
+            }
+            if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
+                dict set access_nets [$net getName] $net
+            }
+        }
+    }
+    if {![dict size $access_nets]} {
+        error "eco: DRT-1231 names no net that can be unrouted"
+    }
+    global_route -start_incremental
+    dict for {name net} $access_nets {
+        puts "eco: unrouting $name for DRT-1231"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+}
+step_done "detailed route"
+
+# Count the router's markers
+set markers 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+if {$markers > 0} {
+    utl::warn FLW 41 "the ECO's detailed route left $markers DRC markers, see $drc_report"
+}
+
+# Write the database
+global_connect
+write_db $eco_output
+step_done "database"
+
+# Time the result on extracted parasitics
+# The database is already written, so the patches that extraction drops
+# from memory are kept in the file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set end_spef $flow_dir/5_3_eco.spef
+write_spef $end_spef
+time_with $end_spef
+set end_figures [report_state end]
+set report_file $report_dir/5_3_eco_end.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $report_file
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 >> $report_file
+report_tns -max -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report_file
+
+# Keep the figures
+set base_count [dict size $start_cells]
+set channel [open $report_dir/5_3_eco_summary.rpt w]
+puts $channel [format "%-34s %12s %12s" "" start end]
+foreach label {"setup WNS at SS (ps)" "hold WNS at FF (ps)" "hold WNS at SS (ps)" "pins over slew limit at SS" "pins over slew limit at FF"} \
+    start $start_figures end $end_figures {
+    puts $channel [format "%-34s %12s %12s" $label $start $end]
+}
+foreach label {added resized moved} list [list $added $resized $moved] {
+    puts $channel [format "%-34s %12d %11.2f%%" "instances $label" [llength $list] [expr {100.0 * [llength $list] / $base_count}]]
+}
+puts $channel [format "%-34s %12d" "instances removed" $removed]
+puts $channel [format "%-34s %12d" "nets rerouted" [dict size $touched_nets]]
+puts $channel [format "%-34s %12d" "detailed route DRC markers" $markers]
+close $channel
+puts [exec cat $report_dir/5_3_eco_summary.rpt]
+step_done "eco stage"
