@@ -30,11 +30,13 @@ export RTL_FILES
 # $(call stage_stamp,NAME,FILES,SETTINGS) defines $(STAMP_DIR)/NAME.hash.
 # The stamp is rewritten only when the hash of FILES and SETTINGS changes, so
 # a stage that depends on it reruns on a change of content and not of date.
+# The new hash goes to a file named by the shell's process number, so two
+# make runs in one checkout can check the same stamp at once.
 define stage_stamp
 $(STAMP_DIR)/$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 FORCE:
@@ -115,25 +117,34 @@ scan-sim: $(PLACED_ODB)
 include flow/route.mk
 include flow/handoff.mk
 include flow/own.mk
+include flow/eco.mk
 include flow/doc.mk
 
-# Full sign-off from the final database
-# The sign-off run, the project's own checks on the final database, the scan
-# shift simulation of the routed netlist, the four-state simulation, the
-# hand-off views and the layout pictures all run, and the target fails at
-# the end if any of them failed. Pass
-# SIGNOFF_ARGS=--record to renew runs/signoff.csv.
+# Full sign-off of both revisions
+# Each revision's part runs the sign-off command, the project's own checks on
+# the final database, the scan shift simulation of the routed netlist, the
+# four-state simulation, the hand-off views and the layout pictures, and
+# fails at the end if any of them failed. The ECO revision's part also runs
+# its own targets against the base. Pass SIGNOFF_ARGS=--record to renew
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_ODB)
+signoff:
 	@failed=""; \
-	echo "signoff: full run on $(FINAL_ODB)"; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed base"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
+	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both revisions passed"
+
+signoff-base: $(FINAL_ODB)
+	@failed=""; \
+	echo "signoff-base: full run on $(FINAL_ODB)"; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-final OWN_NETLIST=$(FLOW_DIR)/6_final.v || failed="$$failed own-final"; \
 	SCAN_SIM_DIR=build/scan/final tests/scan/run_scan_sim.sh $(FINAL_ODB) $(REPORT_DIR)/4_place_scan_chains.rpt \
 	    || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory handoff final-image || failed="$$failed handoff"; \
-	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every part passed"
+	if [[ -n $$failed ]]; then echo "signoff-base: failed:$$failed"; exit 1; fi; \
+	echo "signoff-base: every part passed"
 
-.PHONY: signoff
+.PHONY: signoff signoff-base
