@@ -115,26 +115,26 @@ buffers (4.0% of the cell area).
    * - Placement setup WNS (ps)
      - n/a
      - +4.6
-   * - ``core_clk`` spread at SS after the tree (ps)
-     - 95.8
-     - 38.7
+   * - ``core_clk`` spread at SS (ps)
+     - 157.6 (routed, own check)
+     - 38.7 (tree stage)
    * - Global route overflow
      - none
      - none
-   * - Setup WNS after global-route repair (ps)
+   * - Setup WNS after repair at global route (ps)
+     - -1.8
      - 0.0
-     - 0.0
-   * - Hold WNS after global-route repair (ps)
-     - n/a
+   * - Hold WNS at FF after repair at global route (ps)
+     - +12.0
      - +12.0
    * - Detailed route DRC markers
      - 0
      - 0
-   * - Final setup WNS at SS (ps)
-     - +1.0
+   * - Final stage setup WNS at SS (ps)
+     - +3.9
      - -3.3 (TNS -10.9)
-   * - Final hold WNS at FF (ps)
-     - n/a
+   * - Final stage hold WNS at FF (ps)
+     - +4.9
      - +1.7
    * - Pins over 120 ps at SS
      - 7 (197 ps)
