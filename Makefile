@@ -70,17 +70,22 @@ check: $(CHECK_ODB)
 
 # Run the check with one fault put in, and fail unless the check that should
 # catch that fault reports it
+# The faults run side by side, because each loads the whole database.
 CHECK_FAULTS := macro_moved:macros/legal pin_side:pins/sides scan_si_moved:chains/connected
 
 check-fault: $(CHECK_ODB)
 	@mkdir -p $(LOG_DIR)
 	@for pair in $(CHECK_FAULTS); do \
+	    fault=$${pair%%:*}; \
+	    echo "check-fault: $$fault, expecting $${pair#*:} to fail"; \
+	    { CHECK_DB=$(CHECK_ODB) CHECK_FAULT=$$fault $(OPENROAD_RUN) -log $(LOG_DIR)/check_fault_$$fault.log \
+	        flow/check_design.tcl >/dev/null 2>&1; echo $$? >$(LOG_DIR)/check_fault_$$fault.status; } & \
+	done; \
+	wait
+	@for pair in $(CHECK_FAULTS); do \
 	    fault=$${pair%%:*}; item=$${pair#*:}; \
 	    log=$(LOG_DIR)/check_fault_$$fault.log; \
-	    echo "check-fault: $$fault, expecting $$item to fail"; \
-	    if CHECK_DB=$(CHECK_ODB) CHECK_FAULT=$$fault $(OPENROAD_RUN) -log $$log flow/check_design.tcl >/dev/null 2>&1; then \
-	        echo "check-fault: the check passed with $$fault"; exit 1; \
-	    fi; \
+	    [[ $$(cat $(LOG_DIR)/check_fault_$$fault.status) != 0 ]] || { echo "check-fault: the check passed with $$fault"; exit 1; }; \
 	    grep "^FAIL $$item:" $$log || { echo "check-fault: $$item did not report $$fault"; exit 1; }; \
 	done
 

@@ -180,9 +180,12 @@ Resets
 ------
 
 Each clock domain has its own active-low reset port, asserted asynchronously
-and released through a synchronizer, so assertion and release reach the logic
-two to three cycles after the port changes. Hold a reset port low for at
-least four cycles of every clock that it resets. While a domain is in reset,
+and released through a synchronizer. The logic sees the assertion at the next
+rising clock edge and the release two to three cycles after the port rises.
+When the port changes at a falling clock edge, the counts are exact: after
+``core_rst_n`` rises, ``desc_ready`` and ``cfg_in_ready`` rise after the
+third rising edge, so the first transfer can take place at the fourth. Hold a
+reset port low for at least four cycles of every clock that it resets. While a domain is in reset,
 no port behind it accepts a transfer and its valid outputs are low. A
 transfer in the first cycle after the reset ends is accepted normally.
 
