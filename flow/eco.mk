@@ -10,9 +10,9 @@ ECO_FLOW_SDC := constraints/bettong_fec.flow.sdc constraints/bettong_fec.eco.sdc
 ECO_FUNC_SDC := constraints/bettong_fec.eco_func.sdc
 ECO_SHIFT_SDC := constraints/bettong_fec.eco_shift.sdc
 
-# The ECO runs on four threads, so that it can share the machine with the
-# base revision's sign-off. Its detailed route peaked at 24 GB on four.
-ECO_THREADS := 4
+# The ECO runs on the flow's eight threads. Its detailed route peaked at
+# 24 GB, so it can share the machine with the base revision's sign-off.
+ECO_THREADS := 8
 
 # Stamps
 # FLOW_SDC_FILES, FINAL_ODB and FINAL_SETTINGS come from flow/route.mk, so
