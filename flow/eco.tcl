@@ -140,6 +140,13 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 report_tns -max -digits 1 >> $report_file
 set start_figures [report_state start]
 
+# Track routing changes from here on
+# The global router only routes the nets that change while it tracks them.
+# Started after the repairs, as in the first version of this stage, it left
+# the four nets of run 10's new slew buffers without guides, so the detailed
+# router skipped them and LVS found them open.
+global_route -start_incremental
+
 # Estimate changed nets from their Steiner trees
 # With the SPEF alone the resizer sees no wire on a net that it changes
 # (EST-0027). In the first base trial on run 08 its new buffers then read
@@ -266,7 +273,6 @@ if {![llength $added] && ![llength $resized] && ![llength $moved] && !$removed} 
 }
 
 # Legalize only new and resized cells
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} {
@@ -358,6 +364,24 @@ for {set attempt 1} {1} {incr attempt} {
     global_route -end_incremental
 }
 step_done "detailed route"
+
+# Find nets that the router left without wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    utl::error FLW 42 "eco: [llength $unrouted] nets have no wire after detailed route: [lrange $unrouted 0 9]"
+}
+puts "eco: every signal net is routed"
 
 # Count the router's markers
 set markers 0
