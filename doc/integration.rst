@@ -9,8 +9,8 @@ SPEF for SS and FF, and the constraints of modes ``func`` and ``shift``, all
 written and read back by ``make handoff``. The SS and FF SPEF are the same
 extraction, because the kit has one set of extraction rules.
 
-The figures here come from run 08, the last full build, unless a row says
-otherwise. A new run renews them, and its record and the table *Targets and
+The figures here come from run 10, the last full build and sign-off run,
+unless a row says otherwise. A new run renews them, and its record and the table *Targets and
 measured results* (Bettong-FEC, section Status) then give the current ones.
 
 Instances
@@ -77,47 +77,52 @@ in reset. The hold uncertainty depends on the revision (see Revisions).
 Every clock pin drives a tree inside the block. The insertion delay from the
 clock pin to the registers is:
 
-.. list-table:: Clock insertion delay, run 08
+.. list-table:: Clock insertion delay, run 10, tree stage
    :header-rows: 1
 
    * - Clock
-     - Mean arrival at SS, TT, FF (ps)
-     - Earliest to latest sink (ps)
+     - Sinks
+     - SS: earliest, mean, latest (ps)
+     - FF: earliest, mean, latest (ps)
    * - ``core_clk``
-     - 401.0, 302.7, 246.9
-     - 197.2 to 538.9
+     - 17,585
+     - 402.7, 418.4, 441.2
+     - 241.5, 254.7, 273.0
    * - ``rx0_clk``
-     - 105.0, 78.3, 63.0
-     - 56.9 to 115.5
+     - 268
+     - 104.4, 107.2, 108.4
+     - 62.1, 63.6, 64.6
    * - ``rx1_clk``
-     - 114.5, 85.6, 69.1
-     - 62.8 to 125.2
+     - 268
+     - 119.6, 122.1, 130.8
+     - 72.0, 73.2, 78.6
    * - ``rx2_clk``
-     - 109.3, 81.5, 65.7
-     - 59.7 to 119.7
+     - 268
+     - 115.1, 118.5, 120.1
+     - 69.3, 70.9, 72.0
    * - ``rx3_clk``
-     - 104.3, 77.9, 62.8
-     - 55.3 to 115.8
+     - 268
+     - 108.4, 110.5, 111.9
+     - 64.7, 65.7, 66.6
 
-The mean arrivals are the sign-off run's, with extracted parasitics. The
-earliest and latest sinks are from the final stage's clock report over both
-corners (earliest at FF, latest at SS) with the 5% derate applied. The latest
-``core_clk`` sink is an SRAM clock pin. The Liberty models give the tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin.
+These are the tree stage's figures, on placement parasitics without derates,
+over every register and SRAM clock pin. The sign-off run of the routed block
+reports a clock latency of 409.8 ps at SS. The Liberty models give
+the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each
+clock pin.
 
 Port budgets
 ------------
 
 Every budget of a ``core_clk`` port counts from the mean arrival of
 ``core_clk`` at the block's registers, at each corner, and not from the clock
-pin. The block keeps its port registers within 50 ps of that mean (five miss
-this in run 08, see Known weaknesses). You must therefore clock your
+pin. The block keeps its port registers within 50 ps of that mean (23.7 ps at
+most in run 10). You must therefore clock your
 registers at the ports at the block's mean arrival, which means driving the
 block's ``core_clk`` pin earlier than them by the mean insertion delay above.
 Any difference between the two arrivals comes out of your side of the budget.
 The Liberty models time each port from the clock pin with the tree included,
-which is why their input hold times are large (about 300 ps at SS on
-``desc_valid``). With the chip balanced as above, the insertion delay covers
+which is why their input hold times are large. With the chip balanced as above, the insertion delay covers
 them.
 
 An input budget is the time that your side may take from the clock edge to
@@ -272,20 +277,16 @@ them.
 The straps stop 2.151 um inside the north and south edges, so an M9 strap of
 yours that only meets the edge of the block does not reach them. Under M9 the
 block's grid has rails on M1 and M2, a mesh on M5 and M6, a macro grid over
-the SRAMs' M4 supply pins, and straps on M7 and M8. In run 08 the M5 and M6
-mesh is at 5.4 um pitch, M7 at 10.8 um and M8 at 21.6 um. The next run makes
-the grid denser (M5 at 2.7 um, M7 at 5.4 um, M8 at 10.8 um), which leaves the
-M9 straps, and so the supply pins, as they are.
+the SRAMs' M4 supply pins, and straps on M7 and M8. The M5 mesh is at 2.7 um
+pitch, M7 at 5.4 um and M8 at 10.8 um.
 
 The static drop must stay within 2% of the supply per rail in the chip as a
 whole, and the block's own drop adds to the drop of your grid. The block's
 share is its measured drop per rail, from its M9 pins with ideal supplies
 there, which the table *Targets and measured results* (Bettong-FEC, section
 Status) gives for the current run. Your grid may drop the rest of the 2% at
-the block's M9 pins. In run 08 the block takes all of it on VSS (see Known
-weaknesses). The run record of run 08 (Run 08: slew margin at global route,
-section IR drop) found that the denser grid halves the block's worst drop on
-the placed design.
+the block's M9 pins. In run 10 the block drops 1.08% on VDD and 1.10% on VSS,
+so your grid may drop 0.90% at the block's pins.
 
 Abstracts and estimates
 -----------------------
@@ -301,16 +302,18 @@ port budget counts from the clock pin of one register, named by
 at both corners. The header of each file gives those mean arrivals in ps.
 
 The SRAM macros have timing and power views at the typical corner only.
-Every figure that rests on them is an estimate: the power (133.6 mW in run
-08, of which the SRAMs draw 96.2 mW), the static IR drop, and the SRAM clock
-pins' arrivals.
+Every figure that rests on them is an estimate: the power (134.4 mW in run
+10, of which the SRAMs draw 96.2 mW, their Liberty power at the workload's
+activity plus the specification's 0.5 mW each), the static IR drop, and the
+SRAM clock pins' arrivals.
 
 Revisions
 ---------
 
 You integrate the base revision first and tape out the ECO revision. Both
 have the same RTL, pins, outline, SRAM placement and clock tree topology. The
-ECO revision has not been built yet (see Known weaknesses).
+ECO revision is built by ``make signoff-eco`` from the base's final database,
+and has not yet been built to the end (see Known weaknesses).
 
 .. list-table::
    :header-rows: 1
@@ -337,39 +340,26 @@ own-pin-order`` with ``OWN_DB`` set to the ECO database to confirm the pins.
 Known weaknesses
 ----------------
 
-The block is not signed off. As of run 08 these items are open:
+Neither revision is signed off. These items are open:
 
-- ``rtl``: the checker pairs 1,778 fewer registers than the RTL has, because
-  synthesis names the registers of unpacked arrays differently from the
-  RTL, so 2,986 next states are left unproved. Equivalence with the
-  synthesized netlist passes. Synthesis must keep the RTL's names.
-- ``electrical``: 7 pins of one net over 120 ps at SS (197 ps worst). Run 07
-  had 83; the slew margin at global route (run 08) removed the rest.
-- ``clocks``: 5 port registers arrive up to 53.6 ps from the ``core_clk``
-  mean at SS, against 50 ps. The tree has a long branch toward lane 0 that
-  a repeater now drives, which spreads the arrivals.
-- ``ir``: 2.07% drop on VSS in the channels between each lane's SRAM
-  columns (an estimate, since the SRAM's power and timing views are
-  typical only). Run 08's record gives a denser grid that halves the drop
-  on the placed database; it changes every stage and waits for the next
-  pass.
-- The project's own clock skew check: ``core_clk`` spreads 157.6 ps at SS
-  against the 50 ps that the check asks.
-- No post-route ECO stage: one was tried on run 07's database and stopped,
-  because its detailed route of the whole block grew to 2 million
-  violations in the first iteration (run 07's record).
-- ``make signoff`` has not yet been run as one command from a clean
-  checkout. Its parts (every stage, the sign-off run, the own checks, the
-  simulations and the hand-off views) were each run on run 08.
-- The design is 113,893 cells in synthesis against the customer's figure of
-  about 53,000. The lock's ceiling of 106,000 cells is met by the size check's
-  own rule (1.5 times the ceiling) but not by the figure itself.
-- After a missed descriptor, the lane does not search the word read in the
-  two cycles before the next descriptor's hunt starts, while the model does.
-  No test places two windows that close, so this is listed and not fixed.
-- Window edges are tested with three words of margin, so an off-by-one window
-  is not caught.
-- Two reset-synchronizer mutants survive, because they move a reset edge by
-  one cycle within the specified 2 to 3 cycles.
-- CI takes about an hour against an aim of 20 minutes, mostly in
-  timing-driven global placement (about 24 minutes) and synthesis.
+- Run 10's post-route ECO left four nets of its new slew buffers unrouted,
+  so ``lvs``, ``routing`` and ``parasitics`` failed. The stage is fixed, and
+  in run 11 every net was routed, but the routed buffer made setup miss by
+  0.5 ps at SS in the flow. The ECO stage needs a second round on extracted
+  parasitics, and run 11 has no sign-off result.
+- The ECO revision has not been built to the end. Its first run, on run
+  10's database, found 271 pins over 90 ps at SS and a hold WNS of -3.3 ps at
+  FF, and repaired them with 0.60% of the instances added or resized, before
+  it was stopped for the same routing fault.
+- Hold slack at FF is +1.6 ps in run 10, the scan port ``scan_in[13]`` into
+  the first flop of its chain. The ECO revision's 10 ps hold uncertainty
+  therefore needs hold repair on such paths.
+- The design is 114,058 cells in synthesis against the customer's figure of
+  about 53,000. The lock's ceiling of 106,000 cells is met by the size
+  check's own rule (1.5 times the ceiling), but the 106,412 logic cells that
+  sign-off counts are 0.4% over the ceiling itself.
+- One control mutant survives, ``u_lane2.u_syndrome.finish_close`` stuck at
+  1, which changes nothing that the interface fixes at the ports (the
+  testbench's notes give the reason).
+- CI takes about 77 minutes against an aim of 20, mostly in timing-driven
+  global placement (30 minutes) and synthesis.

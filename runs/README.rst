@@ -91,3 +91,30 @@ macro's timing rest on its typical-only view and are estimates.
      - 0
      - 0
      - 134,279 cells, 50.58% routed, 7,935 hold buffers (4.11%)
+   * - 09 balanced clock tree
+     - c079ee0 (burst_ctrl fix), flow of 033ca38
+     - GDS, sign-off cut off by a machine change
+     - -3.3 (final stage)
+     - -10.9
+     - +1.7 (final stage)
+     - 0
+     - 0
+     - 7,817 hold buffers (4.0%)
+   * - 10 clean sign-off run
+     - c079ee0, flow of efb8c4d
+     - GDS, full sign-off in both modes, recorded
+     - +2.9 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     - 0
+     - 0 (4 nets unrouted)
+     - 135,008 cells, 50.84% routed, 7,817 hold buffers (4.0%)
+   * - 11 post-route ECO fix
+     - c079ee0, flow of d705d11
+     - GDS, sign-off not finished
+     - -0.5 (post-route ECO)
+     - not read
+     - +1.7 (post-route ECO)
+     - 0
+     - 0, every net routed
+     - as run 10, 11 cells added and 24 resized by the ECO
