@@ -345,8 +345,8 @@ Neither revision is signed off. These items are open:
 - Run 10's post-route ECO left four nets of its new slew buffers unrouted,
   so ``lvs``, ``routing`` and ``parasitics`` failed. The stage is fixed, and
   in run 11 every net was routed, but the routed buffer made setup miss by
-  0.5 ps at SS in the flow. The ECO stage needs a second round on extracted
-  parasitics, and run 11 has no sign-off result.
+  0.5 ps at SS in the flow. A second ECO round on the extracted parasitics
+  now follows, has not run yet, and run 11 has no sign-off result.
 - The ECO revision has not been built to the end. Its first run, on run
   10's database, found 271 pins over 90 ps at SS and a hold WNS of -3.3 ps at
   FF, and repaired them with 0.60% of the instances added or resized, before

@@ -18,6 +18,10 @@ if {[info exists ::env(ECO_SDC)]} {
 }
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
+# Reports and parasitics take the output's name, so that a second round
+# keeps the first round's files
+set stage [file rootname [file tail $eco_output]]
+
 set stage_start [clock seconds]
 proc step_done {name} {
     global stage_start
@@ -60,8 +64,8 @@ proc report_state {label} {
     set setup [scene_slack max slow]
     set hold_fast [scene_slack min fast]
     set hold_slow [scene_slack min slow]
-    set slew_slow [slew_violators slow $report_dir/5_3_eco_${label}_slew_slow.rpt]
-    set slew_fast [slew_violators fast $report_dir/5_3_eco_${label}_slew_fast.rpt]
+    set slew_slow [slew_violators slow $report_dir/${stage}_${label}_slew_slow.rpt]
+    set slew_fast [slew_violators fast $report_dir/${stage}_${label}_slew_fast.rpt]
     puts "eco: $label, setup WNS $setup ps at SS, hold WNS $hold_fast ps at FF and $hold_slow ps at SS,\
         $slew_slow pins over the slew limit at SS and $slew_fast at FF"
     return [list $setup $hold_fast $hold_slow $slew_slow $slew_fast]
@@ -118,8 +122,8 @@ puts "eco: [dict size $start_cells] instances at the start"
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     set start_spef [file normalize $::env(ECO_SPEF)]
 } else {
-    set start_spef $flow_dir/5_3_eco_start.spef
-    set extract_script $flow_dir/5_3_eco_extract.tcl
+    set start_spef $flow_dir/${stage}_start.spef
+    set extract_script $flow_dir/${stage}_extract.tcl
     set channel [open $extract_script w]
     puts $channel [list read_db $eco_input]
     puts $channel [list define_process_corner -ext_model_index 0 X]
@@ -132,7 +136,7 @@ time_with $start_spef
 step_done "start parasitics"
 
 # Report the start
-set report_file $report_dir/5_3_eco_start.rpt
+set report_file $report_dir/${stage}_start.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $report_file
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
@@ -173,7 +177,7 @@ set clock_resized [dict create]
 for {set round 1} {$round <= 3} {incr round} {
     set drivers [dict create]
     foreach scene {slow fast} {
-        set slew_report $report_dir/5_3_eco_clock_slew_$scene.rpt
+        set slew_report $report_dir/${stage}_clock_slew_$scene.rpt
         report_check_types -max_slew -violators -scenes $scene -digits 1 > $slew_report
         set channel [open $slew_report]
         set lines [read $channel]
@@ -264,8 +268,9 @@ puts "eco: after repair, [llength $added] instances added, [llength $resized] re
 if {![llength $added] && ![llength $resized] && ![llength $moved] && !$removed} {
     file copy -force $eco_input $eco_output
     file mtime $eco_output [clock seconds]
+    file copy -force $start_spef $flow_dir/$stage.spef
     puts "eco: nothing to repair, $eco_output is a copy of the input"
-    set channel [open $report_dir/5_3_eco_summary.rpt w]
+    set channel [open $report_dir/${stage}_summary.rpt w]
     puts $channel "no repair needed, output equal to the input"
     close $channel
     step_done "eco stage"
@@ -287,11 +292,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-detailed_placement -report_file_name $report_dir/5_3_eco_placement.rpt
+detailed_placement -report_file_name $report_dir/${stage}_placement.rpt
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose -report_file_name $report_dir/5_3_eco_check.rpt
+check_placement -verbose -report_file_name $report_dir/${stage}_check.rpt
 step_done "legalization"
 
 # Unroute every net whose pins changed or moved
@@ -312,14 +317,14 @@ dict for {name net} $touched_nets {
     }
 }
 puts "eco: [dict size $touched_nets] nets to reroute"
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 step_done "global route"
 
 # Route in detail
 # A pin that loses its access point stops the router with DRT-1231, also on
 # nets that the ECO did not touch. Those nets are unrouted as well and the
 # router is run once more.
-set drc_report $report_dir/5_3_eco_drc.rpt
+set drc_report $report_dir/${stage}_drc.rpt
 set memory_needed 26
 for {set attempt 1} {1} {incr attempt} {
     # Wait only before the first run, because the session keeps the router's
@@ -404,11 +409,11 @@ step_done "database"
 # from memory are kept in the file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set end_spef $flow_dir/5_3_eco.spef
+set end_spef $flow_dir/$stage.spef
 write_spef $end_spef
 time_with $end_spef
 set end_figures [report_state end]
-set report_file $report_dir/5_3_eco_end.rpt
+set report_file $report_dir/${stage}_end.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $report_file
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
@@ -418,7 +423,7 @@ report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report_fi
 
 # Keep the figures
 set base_count [dict size $start_cells]
-set channel [open $report_dir/5_3_eco_summary.rpt w]
+set channel [open $report_dir/${stage}_summary.rpt w]
 puts $channel [format "%-34s %12s %12s" "" start end]
 foreach label {"setup WNS at SS (ps)" "hold WNS at FF (ps)" "hold WNS at SS (ps)" "pins over slew limit at SS" "pins over slew limit at FF"} \
     start $start_figures end $end_figures {
@@ -431,5 +436,5 @@ puts $channel [format "%-34s %12d" "instances removed" $removed]
 puts $channel [format "%-34s %12d" "nets rerouted" [dict size $touched_nets]]
 puts $channel [format "%-34s %12d" "detailed route DRC markers" $markers]
 close $channel
-puts [exec cat $report_dir/5_3_eco_summary.rpt]
+puts [exec cat $report_dir/${stage}_summary.rpt]
 step_done "eco stage"

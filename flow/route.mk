@@ -4,6 +4,7 @@ CTS_ODB := $(FLOW_DIR)/4_cts.odb
 GRT_ODB := $(FLOW_DIR)/5_1_grt.odb
 ROUTE_ODB := $(FLOW_DIR)/5_route.odb
 POST_ROUTE_ECO_ODB := $(FLOW_DIR)/5_3_eco.odb
+SECOND_ECO_ODB := $(FLOW_DIR)/5_4_eco.odb
 FINAL_ODB := $(FLOW_DIR)/6_final.odb
 FLOW_SDC_FILES := $(filter %/bettong_fec.flow.sdc %/bettong_fec.common.sdc %/bettong_fec.ports.sdc,$(SDC_FILES)) /opt/signoff/sdc.tcl
 FINAL_SETTINGS := $(PNR_SETTINGS) klayout=$(shell klayout -v 2>/dev/null)
@@ -13,7 +14,8 @@ $(eval $(call stage_stamp,cts,flow/cts.tcl flow/common.tcl $(FLOW_SDC_FILES) $(P
 $(eval $(call stage_stamp,grt,flow/grt.tcl flow/common.tcl $(FLOW_SDC_FILES) $(CTS_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,route,flow/route.tcl flow/common.tcl $(GRT_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,post_route_eco,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ROUTE_ODB),$(PNR_SETTINGS)))
-$(eval $(call stage_stamp,final,flow/final.tcl flow/common.tcl $(FLOW_SDC_FILES) $(POST_ROUTE_ECO_ODB),$(FINAL_SETTINGS)))
+$(eval $(call stage_stamp,second_eco,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) $(POST_ROUTE_ECO_ODB) $(FLOW_DIR)/5_3_eco.spef,$(PNR_SETTINGS)))
+$(eval $(call stage_stamp,final,flow/final.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SECOND_ECO_ODB),$(FINAL_SETTINGS)))
 
 # Stages
 # The final stage also writes 6_final.def, 6_final.v, 6_final.spef and 6_final.gds.
@@ -32,7 +34,20 @@ $(POST_ROUTE_ECO_ODB): private export ECO_OUTPUT := $(POST_ROUTE_ECO_ODB)
 $(POST_ROUTE_ECO_ODB): $(STAMP_DIR)/post_route_eco.hash
 	$(call run_stage,5_3_eco,flow/eco.tcl)
 
-$(FINAL_ODB): private export FINAL_INPUT := $(POST_ROUTE_ECO_ODB)
+# Repair again on the first round's extraction
+# The first round sizes its new cells on estimated wires, and in run 11 a new
+# buffer's routed net made setup miss by 0.5 ps. The second round starts from
+# the first round's database and SPEF, and copies its input when nothing
+# misses.
+$(FLOW_DIR)/5_3_eco.spef: $(POST_ROUTE_ECO_ODB) ;
+
+$(SECOND_ECO_ODB): private export ECO_INPUT := $(POST_ROUTE_ECO_ODB)
+$(SECOND_ECO_ODB): private export ECO_SPEF := $(FLOW_DIR)/5_3_eco.spef
+$(SECOND_ECO_ODB): private export ECO_OUTPUT := $(SECOND_ECO_ODB)
+$(SECOND_ECO_ODB): $(STAMP_DIR)/second_eco.hash
+	$(call run_stage,5_4_eco,flow/eco.tcl)
+
+$(FINAL_ODB): private export FINAL_INPUT := $(SECOND_ECO_ODB)
 $(FINAL_ODB): $(STAMP_DIR)/final.hash
 	$(call run_stage,6_final,flow/final.tcl)
 
@@ -50,8 +65,9 @@ cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
 post-route-eco: $(POST_ROUTE_ECO_ODB)
+second-eco: $(SECOND_ECO_ODB)
 final: $(FINAL_ODB)
 final-image: $(FINAL_IMAGE)
 
-.PHONY: cts grt route post-route-eco final final-image
+.PHONY: cts grt route post-route-eco second-eco final final-image
 

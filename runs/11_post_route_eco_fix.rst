@@ -51,13 +51,17 @@ than the Steiner estimate with which the ECO sized the path, and the path
 misses by 0.5 ps. The 2 ps setup margin of the ECO does not cover an
 estimate error of this size on a new net.
 
-Next step
----------
+Fix
+---
 
-The ECO stage must time its own result on the extraction and, where setup,
-hold or transition still miss, run a second round of repair and incremental
-routing on those extracted parasitics. A round costs about 50 minutes, most
-of it in the detailed router's pin access for the whole block.
+A second round of the same script now follows the first as a stage of its
+own (``5_4_eco``). It reads the first round's database and its extracted
+SPEF, so it repairs what the routed wires of the first round's changes
+miss, and it copies its input when nothing misses. The detailed router
+restarts in a new session, because extraction drops the router's patches
+from the wires in memory. The ECO revision gets the same second round. A
+round costs about 50 minutes, most of it in the detailed router's pin access
+for the whole block. The second round has not run yet.
 
 What was not checked
 --------------------
