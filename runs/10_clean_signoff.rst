@@ -156,10 +156,12 @@ utilization 50.84% routed, pin sides and order, SLVT 0.34% of cells, hold
 buffers 4.20% of cell area, the pin order document, and the clock trees
 (``core_clk`` 44.4 ps at SS and 41.4 ps at FF over 17,617 clock pins, the
 rx clocks 11.5 ps at most). The four-state simulation of ``6_final.v``
-passed.
+passed. The scan shift simulation of the routed netlist passed on all 16
+chains (1,464 to 1,465 flops on ``core_clk``, 266 on each rx clock) in
+767 s.
 
 What was not checked
 --------------------
 
-The scan shift simulation of the routed netlist and the hand-off views were
-still running when this record was written.
+The hand-off views of this database were still being written when the
+session ended, so none of them was read back.
