@@ -323,7 +323,10 @@ step_done "global route"
 # Route in detail
 # A pin that loses its access point stops the router with DRT-1231, also on
 # nets that the ECO did not touch. Those nets are unrouted as well and the
-# router is run once more.
+# router is run once more, with at most 16 iterations. In run 12 the ECO
+# revision's first round reached its last marker count in the fourth
+# iteration of that second run, and the 58 iterations after it changed
+# nothing; a later round, in a session of its own, cleared those markers.
 set drc_report $report_dir/${stage}_drc.rpt
 set memory_needed 26
 for {set attempt 1} {1} {incr attempt} {
@@ -333,7 +336,11 @@ for {set attempt 1} {1} {incr attempt} {
         wait_for_memory $memory_needed
     }
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set route_args [list -output_drc $drc_report -verbose 1]
+    if {$attempt > 1} {
+        lappend route_args -droute_end_iter 16
+    }
+    set failed [catch {detailed_route {*}$route_args} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} {
         break
