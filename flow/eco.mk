@@ -16,12 +16,17 @@ ECO_SHIFT_SDC := constraints/bettong_fec.eco_shift.sdc
 # 24 GB, so it can share the machine with the base revision's sign-off.
 ECO_THREADS := 8
 
+# Setup slack in ps that hold repair keeps after the first round
+# The first round repairs the new hold misses wherever setup allows, and
+# the later rounds repair setup, so their hold buffers must not take it back.
+ECO_HOLD_SETUP_MARGIN := 2
+
 # Stamps
 # FLOW_SDC_FILES, FINAL_ODB and FINAL_SETTINGS come from flow/route.mk, so
 # this file is included after it.
 $(eval $(call stage_stamp,eco,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(FINAL_ODB) $(ECO_BASE_SPEF),$(PNR_SETTINGS) eco_threads=$(ECO_THREADS)))
-$(eval $(call stage_stamp,eco_second,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(ECO_ODB) $(ECO_DIR)/5_3_eco.spef,$(PNR_SETTINGS) eco_threads=$(ECO_THREADS)))
-$(eval $(call stage_stamp,eco_third,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(ECO_SECOND_ODB) $(ECO_DIR)/5_4_eco.spef,$(PNR_SETTINGS) eco_threads=$(ECO_THREADS)))
+$(eval $(call stage_stamp,eco_second,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(ECO_ODB) $(ECO_DIR)/5_3_eco.spef,$(PNR_SETTINGS) eco_threads=$(ECO_THREADS) hold_setup_margin=$(ECO_HOLD_SETUP_MARGIN)))
+$(eval $(call stage_stamp,eco_third,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(ECO_SECOND_ODB) $(ECO_DIR)/5_4_eco.spef,$(PNR_SETTINGS) eco_threads=$(ECO_THREADS) hold_setup_margin=$(ECO_HOLD_SETUP_MARGIN)))
 $(eval $(call stage_stamp,eco_final,flow/final.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ECO_THIRD_ODB),$(FINAL_SETTINGS)))
 
 # ECO on the base revision's final database
@@ -47,6 +52,7 @@ $(ECO_SECOND_ODB): private export ECO_INPUT := $(ECO_ODB)
 $(ECO_SECOND_ODB): private export ECO_SPEF := $(ECO_DIR)/5_3_eco.spef
 $(ECO_SECOND_ODB): private export ECO_OUTPUT := $(ECO_SECOND_ODB)
 $(ECO_SECOND_ODB): private export ECO_SDC := $(ECO_FLOW_SDC)
+$(ECO_SECOND_ODB): private export ECO_HOLD_SETUP_MARGIN := $(ECO_HOLD_SETUP_MARGIN)
 $(ECO_SECOND_ODB): $(STAMP_DIR)/eco_second.hash
 	$(call run_stage,5_4_eco,flow/eco.tcl)
 
@@ -60,6 +66,7 @@ $(ECO_THIRD_ODB): private export ECO_INPUT := $(ECO_SECOND_ODB)
 $(ECO_THIRD_ODB): private export ECO_SPEF := $(ECO_DIR)/5_4_eco.spef
 $(ECO_THIRD_ODB): private export ECO_OUTPUT := $(ECO_THIRD_ODB)
 $(ECO_THIRD_ODB): private export ECO_SDC := $(ECO_FLOW_SDC)
+$(ECO_THIRD_ODB): private export ECO_HOLD_SETUP_MARGIN := $(ECO_HOLD_SETUP_MARGIN)
 $(ECO_THIRD_ODB): $(STAMP_DIR)/eco_third.hash
 	$(call run_stage,5_5_eco,flow/eco.tcl)
 

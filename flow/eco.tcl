@@ -232,7 +232,19 @@ set setup_margin 2
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
 set hold_margin 3
 set hold_buffer_percent 3
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
+
+# Keep setup slack while repairing hold, where the stage asks for it
+# In run 12 the ECO revision's second round repaired setup to +2.4 ps on
+# estimated wires, and its hold buffers then went on paths with that little
+# slack, which ended at -1.5 ps once routed. ECO_HOLD_SETUP_MARGIN keeps that
+# much setup slack on every path that gets a hold buffer. Without it, hold
+# repair may use all the setup slack, as in the base revision's rounds.
+set hold_setup_margin 0
+if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)]} {
+    set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+    -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
 step_done "repair_timing"
 
 # Find new, resized and moved instances
