@@ -12,9 +12,11 @@ ECO_FLOW_SDC := constraints/bettong_fec.flow.sdc constraints/bettong_fec.eco.sdc
 ECO_FUNC_SDC := constraints/bettong_fec.eco_func.sdc
 ECO_SHIFT_SDC := constraints/bettong_fec.eco_shift.sdc
 
-# The ECO runs on the flow's eight threads. Its detailed route peaked at
-# 24 GB, so it can share the machine with the base revision's sign-off.
-ECO_THREADS := 8
+# The ECO runs on twelve threads, because most of each round is the
+# detailed route, which the threads share. The detailed route peaked at
+# 24 GB on eight threads, so the ECO can share the machine with the base
+# revision's sign-off.
+ECO_THREADS := 12
 
 # Setup slack in ps that hold repair keeps after the first round
 # The first round repairs the new hold misses wherever setup allows, and
@@ -27,7 +29,7 @@ ECO_HOLD_SETUP_MARGIN := 2
 $(eval $(call stage_stamp,eco,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(FINAL_ODB) $(ECO_BASE_SPEF),$(PNR_SETTINGS) eco_threads=$(ECO_THREADS)))
 $(eval $(call stage_stamp,eco_second,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(ECO_ODB) $(ECO_DIR)/5_3_eco.spef,$(PNR_SETTINGS) eco_threads=$(ECO_THREADS) hold_setup_margin=$(ECO_HOLD_SETUP_MARGIN)))
 $(eval $(call stage_stamp,eco_third,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(ECO_SECOND_ODB) $(ECO_DIR)/5_4_eco.spef,$(PNR_SETTINGS) eco_threads=$(ECO_THREADS) hold_setup_margin=$(ECO_HOLD_SETUP_MARGIN)))
-$(eval $(call stage_stamp,eco_final,flow/final.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ECO_THIRD_ODB),$(FINAL_SETTINGS)))
+$(eval $(call stage_stamp,eco_final,flow/final.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ECO_THIRD_ODB),$(FINAL_SETTINGS) eco_threads=$(ECO_THREADS)))
 
 # ECO on the base revision's final database
 # The base SPEF comes from the same final stage, so the ECO session needs no
