@@ -132,13 +132,14 @@ include flow/doc.mk
 # fails at the end if any of them failed. The ECO revision's part also runs
 # its own targets against the base. Pass SIGNOFF_ARGS=--record to renew
 # runs/signoff.csv.
-# Once the base's final database is built, the two parts run side by side:
-# the base's sign-off (about 100 minutes) then overlaps the ECO revision's
-# layout. Each part's lines carry its name. The ECO's detailed route waits
-# for free memory before it starts.
+# Both revisions' layouts are built first, and then the two parts run side
+# by side, each line marked with its part's name. In run 13 the ECO
+# revision's detailed route (25 GB) was killed for want of memory while the
+# base's sign-off ran beside it, so the ECO rounds now have the machine to
+# themselves. The ECO revision's layout is on the critical path either way.
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_ODB)
+signoff: $(FINAL_ODB) $(ECO_FINAL_ODB)
 	@failed=""; \
 	{ $(MAKE) --no-print-directory signoff-base 2>&1 | sed -u 's/^/[base] /'; } & base_part=$$!; \
 	{ $(MAKE) --no-print-directory signoff-eco 2>&1 | sed -u 's/^/[eco] /'; } & eco_part=$$!; \
