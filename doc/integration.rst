@@ -9,11 +9,10 @@ SPEF for SS and FF, and the constraints of modes ``func`` and ``shift``, all
 written and read back by ``make handoff``. The SS and FF SPEF are the same
 extraction, because the kit has one set of extraction rules.
 
-The figures here come from run 12, whose sign-off of the base revision
-passed, unless a row says otherwise. Run 12 took its stages up to detailed
-route from run 10, so the tree stage's figures are run 10's. A new run
-renews them, and its record and the table *Targets and measured results*
-(Bettong-FEC, section Status) then give the current ones.
+The figures here come from run 13, a rebuild from an empty build folder
+whose sign-off of both revisions passed, unless a row says otherwise. A new
+run renews them, and its record and the table *Targets and measured
+results* (Bettong-FEC, section Status) then give the current ones.
 
 Instances
 ---------
@@ -79,7 +78,7 @@ in reset. The hold uncertainty depends on the revision (see Revisions).
 Every clock pin drives a tree inside the block. The insertion delay from the
 clock pin to the registers is:
 
-.. list-table:: Clock insertion delay, run 10, tree stage
+.. list-table:: Clock insertion delay, run 13, tree stage
    :header-rows: 1
 
    * - Clock
@@ -88,8 +87,8 @@ clock pin to the registers is:
      - FF: earliest, mean, latest (ps)
    * - ``core_clk``
      - 17,585
-     - 402.7, 418.4, 441.2
-     - 241.5, 254.7, 273.0
+     - 402.7, 418.5, 441.4
+     - 241.5, 254.7, 273.1
    * - ``rx0_clk``
      - 268
      - 104.4, 107.2, 108.4
@@ -109,7 +108,8 @@ clock pin to the registers is:
 
 These are the tree stage's figures, on placement parasitics without derates,
 over every register and SRAM clock pin. The sign-off run of the routed block
-reports a clock latency of 409.8 ps at SS. The Liberty models give
+reports a mean clock latency of 410.8 ps at SS for the base revision and
+410.4 ps for the ECO revision. The Liberty models give
 the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each
 clock pin.
 
@@ -118,8 +118,8 @@ Port budgets
 
 Every budget of a ``core_clk`` port counts from the mean arrival of
 ``core_clk`` at the block's registers, at each corner, and not from the clock
-pin. The block keeps its port registers within 50 ps of that mean (23.7 ps at
-most in run 12). You must therefore clock your
+pin. The block keeps its port registers within 50 ps of that mean (22.4 ps at
+most in run 13, 22.6 ps in the ECO revision). You must therefore clock your
 registers at the ports at the block's mean arrival, which means driving the
 block's ``core_clk`` pin earlier than them by the mean insertion delay above.
 Any difference between the two arrivals comes out of your side of the budget.
@@ -287,8 +287,8 @@ whole, and the block's own drop adds to the drop of your grid. The block's
 share is its measured drop per rail, from its M9 pins with ideal supplies
 there, which the table *Targets and measured results* (Bettong-FEC, section
 Status) gives for the current run. Your grid may drop the rest of the 2% at
-the block's M9 pins. In run 12 the block drops 1.08% on VDD and 1.10% on VSS,
-so your grid may drop 0.90% at the block's pins.
+the block's M9 pins. In run 13 the block drops 1.08% on VDD and 1.10% on VSS
+in both revisions, so your grid may drop 0.90% at the block's pins.
 
 Abstracts and estimates
 -----------------------
@@ -305,7 +305,7 @@ at both corners. The header of each file gives those mean arrivals in ps.
 
 The SRAM macros have timing and power views at the typical corner only.
 Every figure that rests on them is an estimate: the power (134.4 mW in run
-12, of which the SRAMs draw 96.2 mW, their Liberty power at the workload's
+13 in both revisions, of which the SRAMs draw 96.2 mW, their Liberty power at the workload's
 activity plus the specification's 0.5 mW each), the static IR drop, and the
 SRAM clock pins' arrivals.
 
@@ -313,10 +313,11 @@ Revisions
 ---------
 
 You integrate the base revision first and tape out the ECO revision. Both
-have the same RTL, pins, outline, SRAM placement and clock tree topology. The
-ECO revision is built by ``make signoff-eco`` from the base's final database,
-and has not yet been built to the end or signed off (see Known
-weaknesses).
+have the same RTL, pins, outline, SRAM placement and clock tree topology, and
+both are signed off at their own limits (run 13). The ECO revision is built
+by ``make eco-final`` from the base's final database in three post-route ECO
+rounds, and ``make handoff-eco`` writes its views into
+``build/flow_eco/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +333,15 @@ weaknesses).
      - 90 ps
    * - Cells
      - as built by the flow
-     - cells added or resized by a post-route ECO on the base database (at
-       most 4% of instances), and at most 2% of instances moved
+     - 724 cells added and 212 resized (0.66% of the base's 142,363
+       instances, against at most 4%), 33 resized cells moved (0.02%,
+       against at most 2%)
+   * - Setup and hold slack, sign-off
+     - +3.9 ps at SS, +1.8 ps at FF
+     - +2.2 ps at SS, +3.1 ps at FF
+   * - Worst transition, sign-off
+     - 105.4 ps
+     - 87.7 ps
 
 The LEF, the pin order and the port budgets of the ECO revision are the
 base's, so you replace only its GDS, netlist, SPEF, Liberty models and
@@ -343,23 +351,14 @@ own-pin-order`` with ``OWN_DB`` set to the ECO database to confirm the pins.
 Known weaknesses
 ----------------
 
-The base revision is signed off (run 12). The ECO revision is not. These
-items are open:
+Both revisions are signed off (run 13). These items remain:
 
-- The ECO revision has not been built to the end. Run 12 started it from
-  the signed-off base: under the ECO's constraints the base had 271 pins
-  over 90 ps at SS and 15 at FF, and a hold WNS of -3.3 ps at FF on 2
-  endpoints. Two ECO rounds repaired them with 800 cells added and 226
-  resized (0.72% of the base's instances), routed every net without a
-  marker, and left setup at -1.5 ps at SS in the flow. A third round
-  follows and has not run, so the revision's sign-off and views are not
-  yet known.
-- Hold slack at FF is +1.6 ps in the base revision, on the scan port
-  ``scan_in[13]`` into the first flop of its chain. The ECO revision's
-  10 ps hold uncertainty needs hold repair on such paths.
-- Setup slack at SS is +3.0 ps in the base revision, on the delimiter
-  correlator of lane 0, which starts at a register behind a configuration
-  clock gate. Hold buffers that the ECO revision adds may not take from it.
+- Hold slack at FF is +1.8 ps in the base revision, on the scan port
+  ``scan_in[13]`` into the first flop of its chain. The ECO revision repairs
+  that path for its 10 ps hold uncertainty.
+- Setup slack at SS is +3.9 ps in the base revision and +2.2 ps in the ECO
+  revision, both on the delimiter correlator's hit registers, which start
+  at a configuration pattern register.
 - ``rtl`` passes, but 97 register bits of the delimiter search are not
   proved against the RTL: they rest on 64 random runs of 20,000 cycles
   without a difference. ``equiv`` proves them against the synthesized

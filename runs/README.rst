@@ -120,11 +120,21 @@ macro's timing rest on its typical-only view and are estimates.
      - as run 10, 11 cells added and 24 resized by the ECO
    * - 12 second post-route ECO round, both revisions
      - c079ee0, flow of 6d40955
-     - base: GDS, full sign-off passed, recorded; ECO revision: first ECO
-       round, stopped
+     - base: GDS, full sign-off passed, recorded; ECO revision: two ECO
+       rounds, sign-off stopped
      - +3.0 (sign-off)
      - 0
      - +1.6 (sign-off)
      - 0
      - 0, every net routed
      - 135,008 cells, 50.84% routed, 7,817 hold buffers (4.2% of cell area)
+   * - 13 clean rebuild, both revisions
+     - c079ee0, flow of 61e64cd
+     - both revisions: GDS, full sign-off passed, recorded
+     - base +3.9, ECO +2.2 (sign-off)
+     - 0
+     - base +1.8, ECO +3.1 with 10 ps uncertainty (sign-off)
+     - 0
+     - 0, every net routed
+     - base 135,043 cells, 50.85% routed; ECO 135,767 cells, 50.97%
+       routed; hold buffers 4.21% of cell area in both
