@@ -13,9 +13,9 @@ ECO_FUNC_SDC := constraints/bettong_fec.eco_func.sdc
 ECO_SHIFT_SDC := constraints/bettong_fec.eco_shift.sdc
 
 # The ECO runs on twelve threads, because most of each round is the
-# detailed route, which the threads share. The detailed route peaked at
-# 24 GB on eight threads, so the ECO can share the machine with the base
-# revision's sign-off.
+# detailed route, which the threads share. The detailed route takes about
+# 25 GB, which left too little memory for the base revision's sign-off
+# beside it in run 13, so make signoff builds the ECO revision first.
 ECO_THREADS := 12
 
 # Setup slack in ps that hold repair keeps after the first round
