@@ -104,3 +104,8 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 48400
+
+# Power on the sustained workload, at most half of release 1.0's 134.4 mW
+[[goal]]
+figure = "power_mw"
+max = 67
