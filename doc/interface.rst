@@ -496,6 +496,11 @@ Where requests meet
   eight slots are full, the codeword is dropped and marked. If the lane's
   syndrome queue is full at the codeword's end, the codeword is kept and
   delivered with status 3. Delivery stays in arrival order in every case.
+- *Slot memory.* A slot is read only after its codeword is committed and
+  is written again only after it is freed, so a read and a write never meet
+  on one row. A read and a write of two rows of one macro may fall on the
+  same cycle, and each takes effect as if alone. The SRAMs' clock gates
+  change no timing that can be seen at the ports.
 - *Bypass switched mid-burst.* Takes effect at the next burst.
 - *Reset against a transfer.* No transfer is accepted in a cycle in which the
   domain behind the port is in reset.

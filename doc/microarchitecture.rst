@@ -204,6 +204,44 @@ suffice: at most eight slots, each followed by at most one marker.
 ``slot_buffer`` also gives the length of each slot, ``slot_length[s]``, for
 ``chien_forney``.
 
+SRAM wrapper
+~~~~~~~~~~~~
+
+``sram_64x64_2p`` registers each request once and presents it to the macro
+on the next edge. Each of the macro's clocks has its own clock gate, so the
+macro's clock pins switch only on the edges at which it writes or reads. The
+address and data registers are loaded only with a request, through two more
+gates, and hold still between requests. The two enable registers run on the
+free clock, because they must fall after a request.
+
+.. list-table:: Wrapper timing, request in cycle t
+   :header-rows: 1
+
+   * - Edge
+     - Write port
+     - Read port
+   * - end of cycle t
+     - ``write_enable_q`` takes ``write_enable``. Address, half select and
+       data load if ``write_enable`` is high.
+     - ``read_enable_q`` takes ``read_enable``. The address loads if
+       ``read_enable`` is high.
+   * - low phase of cycle t + 1
+     - The write gate latches ``write_enable_q``.
+     - The read gate latches ``read_enable_q``.
+   * - end of cycle t + 1
+     - ``wclk`` rises only if ``write_enable_q`` is high, and the row's
+       selected half is written.
+     - ``rclk`` rises only if ``read_enable_q`` is high, and the row appears
+       on ``read_data``.
+
+Read data appears two cycles after ``read_enable`` and holds until the next
+read of the same macro, as before the gates were added, because the macro's
+output changes only on a read. A read and a write of one row on the same
+edge return the row's old contents. A read on the edge after a write returns
+the new contents. The slot buffer never reads a row that is still being
+written, because a slot is read only after it is committed. With ``scan_en``
+high all four gates are open, as every other gate in the block is.
+
 Syndromes toward the solver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -348,5 +386,6 @@ Clock gates
 
 ``clock_gate`` instantiates the kit's integrated clock gate with its test
 enable on ``scan_en``. It gates the syndrome accumulators, the solver's
-processing elements, the corrector's locator registers, the bus stage's data
-and the configuration registers.
+processing elements, the corrector's locator registers, the bus stage's data,
+the configuration registers, and the SRAMs' clocks and request registers
+(four gates per macro).

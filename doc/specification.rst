@@ -331,7 +331,7 @@ outline (311.04 x 155.52 um) is fixed with the RTL.
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
 
-   * - Failing test
+   * - Reason
      - Change
    * - Testbench run ``windows``: a delimiter in the first word after a
        silent descriptor's window, and one in the first word after a burst
@@ -341,6 +341,14 @@ outline (311.04 x 155.52 um) is fixed with the RTL.
        window when the search ends, against the head of that cycle. The word
        read while a missed descriptor leaves the queue is then judged for the
        next one. The ``HUNT`` state is removed.
+   * - Power report of release 1.0 (run 13, estimate): 134.4 mW on the
+       sustained workload, of which 88.2 mW is the energy of the 16 SRAMs'
+       clock pins, which took ``core_clk`` on every cycle.
+     - ``sram_64x64_2p`` gates the macro's write and read clocks, each by
+       its registered enable, and loads its address and data registers
+       only with a request (release 1.1). The wrapper takes ``scan_en`` as
+       the gates' test enable. Its timing at the ports of ``slot_buffer`` is
+       unchanged.
 
 Sizing
 ------

@@ -275,6 +275,7 @@ module fec_lane
         .clk             (core_clk),
         .rst             (core_rst),
         .lane_rst        (lane_rst),
+        .scan_en         (scan_en),
         .pay_valid       (pay_valid),
         .pay_data        (pay_data),
         .pay_first       (pay_first),

@@ -4,6 +4,7 @@ module slot_buffer (
     input  logic        clk,
     input  logic        rst,
     input  logic        lane_rst,
+    input  logic        scan_en,
 
     // Payload stream
     input  logic        pay_valid,
@@ -353,6 +354,7 @@ module slot_buffer (
     for (genvar m = 0; m < 4; m++) begin : g_macro
         sram_64x64_2p u_sram (
             .clk           (clk),
+            .test_enable   (scan_en),
             .write_enable  (write_enable && write_macro == 2'(m)),
             .write_address (write_address),
             .write_lower   (word_number[0]),

@@ -68,6 +68,7 @@ module lane_out_tb;
         .clk             (clk),
         .rst             (rst),
         .lane_rst        (lane_rst),
+        .scan_en         (1'b0),
         .pay_valid       (pay_valid),
         .pay_data        (pay_data),
         .pay_first       (pay_first),

@@ -8,22 +8,25 @@ mkdir -p "$build"
 failures=0
 
 # Build and run one bench, expecting PASS, or FAIL with an injected fault
+# Set variant to build the bench again under its own name, for a fault that
+# comes from a replaced source file rather than a plusarg.
 run_bench() {
     local bench=$1
     local expect=$2
     local plusargs=$3
     shift 3
-    local log=$build/$bench${plusargs:+_inject}.log
+    local name=$bench${variant:+_$variant}
+    local log=$build/$name${plusargs:+_inject}.log
 
-    echo "== $bench ${plusargs:-} (expect $expect)"
+    echo "== $bench ${plusargs:-}${variant:-} (expect $expect)"
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-            --top-module "$bench" -Mdir "$build/$bench" -o "$bench" \
-            "$@" "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
-        echo "   build failed, see $build/$bench.build.log"
+            --top-module "$bench" -Mdir "$build/$name" -o "$name" \
+            "$@" "$root/tests/unit/$bench.sv" > "$build/$name.build.log" 2>&1; then
+        echo "   build failed, see $build/$name.build.log"
         failures=$((failures + 1))
         return
     fi
-    timeout 600 "$build/$bench/$bench" $plusargs > "$log" 2>&1
+    timeout 600 "$build/$name/$name" $plusargs > "$log" 2>&1
     grep -v "^- " "$log" | tail -n 10 | sed "s/^/   /"
     if grep -q "^$expect $bench" "$log"; then
         echo "   ok"
@@ -35,12 +38,16 @@ run_bench() {
 
 model=$root/tb/models
 rtl=$root/rtl
+unit=$root/tests/unit
 
-run_bench sram_64x64_2p_tb PASS "" $rtl/sram_64x64_2p.sv $model/fakeregfile_64x64.sv
-run_bench sram_64x64_2p_tb FAIL +inject=1 $rtl/sram_64x64_2p.sv $model/fakeregfile_64x64.sv
+run_bench sram_64x64_2p_tb PASS "" $model/ICGx1_ASAP7_75t_L.v $rtl/clock_gate.sv $rtl/sram_64x64_2p.sv $model/fakeregfile_64x64.sv
+run_bench sram_64x64_2p_tb FAIL +inject=1 $model/ICGx1_ASAP7_75t_L.v $rtl/clock_gate.sv $rtl/sram_64x64_2p.sv $model/fakeregfile_64x64.sv
 
-run_bench lane_out_tb PASS "" $rtl/sram_64x64_2p.sv $model/fakeregfile_64x64.sv $rtl/slot_buffer.sv $rtl/lane_out.sv
-run_bench lane_out_tb FAIL +inject=1 $rtl/sram_64x64_2p.sv $model/fakeregfile_64x64.sv $rtl/slot_buffer.sv $rtl/lane_out.sv
+run_bench sram_gating_tb PASS "" $model/ICGx1_ASAP7_75t_L.v $rtl/clock_gate.sv $rtl/sram_64x64_2p.sv $model/fakeregfile_64x64.sv $unit/sram_64x64_2p_release_1_0.sv
+variant=late_gate run_bench sram_gating_tb FAIL "" $model/ICGx1_ASAP7_75t_L.v $unit/clock_gate_late.sv $rtl/sram_64x64_2p.sv $model/fakeregfile_64x64.sv $unit/sram_64x64_2p_release_1_0.sv
+
+run_bench lane_out_tb PASS "" $model/ICGx1_ASAP7_75t_L.v $rtl/clock_gate.sv $rtl/sram_64x64_2p.sv $model/fakeregfile_64x64.sv $rtl/slot_buffer.sv $rtl/lane_out.sv
+run_bench lane_out_tb FAIL +inject=1 $model/ICGx1_ASAP7_75t_L.v $rtl/clock_gate.sv $rtl/sram_64x64_2p.sv $model/fakeregfile_64x64.sv $rtl/slot_buffer.sv $rtl/lane_out.sv
 
 run_bench desc_queue_tb PASS "" $model/ICGx1_ASAP7_75t_L.v $rtl/clock_gate.sv $rtl/desc_queue.sv
 run_bench desc_queue_tb FAIL +inject=1 $model/ICGx1_ASAP7_75t_L.v $rtl/clock_gate.sv $rtl/desc_queue.sv

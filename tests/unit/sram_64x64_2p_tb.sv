@@ -17,6 +17,7 @@ module sram_64x64_2p_tb;
 
     sram_64x64_2p u_sram (
         .clk           (clk),
+        .test_enable   (1'b0),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_lower   (write_lower),
