@@ -7,12 +7,18 @@ load_checkpoint $flow_dir/4_place.odb
 set block [ord::get_db_block]
 start_stage cts
 
-# Lift the SRAM clock pins off their nets
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the flops. Each clock pin is kept aside with the register
-# nearest to it on the same net, and is hung on the register tree once it
-# stands.
+# Lift the SRAM clock gates off the tree
+# Each SRAM clock pin is driven by a clock gate of its own in the wrapper.
+# The tree builder would treat that gate as a register-level sink, and the
+# macro pin would then arrive a gate delay after the registers. Each gate is
+# kept aside with the register nearest to it on the same net, and is hung on
+# the net that feeds that register's leaf buffer once the tree stands, so
+# that the gate takes the leaf buffer's place. An ICGx1 drives the macro pin
+# (25 fF) at about 300 ps at SS, so the gate is sized up to ICGx8DC, which
+# drives it at about 50 ps.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -23,29 +29,41 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL"} {
             continue
         }
-        set pin_box [$iterm getBBox]
-        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        lappend sram_clocks [list [$inst getName] $pin]
+        set gate ""
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [$inst getName]/$pin is not driven by a clock gate"
+        }
+        $gate swapMaster $sram_gate_master
+        set clock_iterm [$gate findITerm CLK]
+        set clock_net [$clock_iterm getNet]
+        set gate_x [expr {([[$gate getBBox] xMin] + [[$gate getBBox] xMax]) / 2}]
+        set gate_y [expr {([[$gate getBBox] yMin] + [[$gate getBBox] yMax]) / 2}]
         set nearest ""
         set nearest_distance inf
-        foreach sink [$net getITerms] {
+        foreach sink [$clock_net getITerms] {
             set sink_inst [$sink getInst]
             set master [$sink_inst getMaster]
             if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
                 continue
             }
             set box [$sink_inst getBBox]
-            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) + abs(([$box yMin] + [$box yMax]) / 2 - $gate_y)}]
             if {$distance < $nearest_distance} {
                 set nearest_distance $distance
                 set nearest [list [$sink_inst getName] [[$sink getMTerm] getName]]
             }
         }
-        lappend sram_clocks [list [$inst getName] $pin [$net getName] $nearest]
-        $iterm disconnect
+        lappend sram_gates [list [$gate getName] [$clock_net getName] $nearest]
+        $clock_iterm disconnect
     }
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins lifted"
+puts "cts: [llength $sram_gates] SRAM clock gates lifted and sized to ICGx8DC"
 
 # Build the trees
 # Every clock gets its own tree from its port: core_clk from the south centre
@@ -66,19 +84,16 @@ clock_tree_synthesis \
     -apply_ndr none
 step_done "clock_tree_synthesis"
 
-# Hang the SRAM clock pins on the register tree
-# Both pins of an SRAM (50 fF) get a leaf buffer of their own, fed from the
-# net that feeds the leaf buffer of the nearest register. The SRAM then sits
-# at the registers' depth without slowing their leaf net, whose clock slew
-# passed 250 ps at global route when the pins were joined to it directly.
-# A pin whose net reached no register goes back on its own net.
-set sram_buffers 0
-set sram_pins [dict create]
-foreach entry $sram_clocks {
-    lassign $entry inst_name pin net_name nearest
+# Hang the SRAM clock gates on the register tree
+# Each gate is fed from the net that feeds the leaf buffer of its nearest
+# register, so the macro pin sits at the registers' depth. A gate whose net
+# reached no register goes back on its own net.
+foreach entry $sram_gates {
+    lassign $entry gate_name net_name nearest
+    set clock_iterm [[$block findInst $gate_name] findITerm CLK]
     if {$nearest eq ""} {
-        [[$block findInst $inst_name] findITerm $pin] connect [$block findNet $net_name]
-        puts "cts: $inst_name/$pin goes back on $net_name"
+        $clock_iterm connect [$block findNet $net_name]
+        puts "cts: $gate_name goes back on $net_name"
         continue
     }
     lassign $nearest sink_name sink_pin
@@ -89,43 +104,8 @@ foreach entry $sram_clocks {
             set feed_net [[[$leaf_iterm getInst] findITerm A] getNet]
         }
     }
-    dict lappend sram_pins [list $inst_name [$feed_net getName]] $pin
-}
-set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-dict for {key pins} $sram_pins {
-    lassign $key inst_name feed_name
-    set sram [$block findInst $inst_name]
-    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_buffers]
-    set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $feed_name]
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-        [$sram findITerm $pin] connect $net
-    }
-
-    # Place the buffer beside the feed net's load nearest to the SRAM
-    # The feed net then keeps its length, and the new buffer drives the wire
-    # to the macro edge.
-    set sram_box [[$sram findITerm [lindex $pins 0]] getBBox]
-    set nearest_load ""
-    set nearest_distance inf
-    foreach load [[$block findNet $feed_name] getITerms] {
-        if {[$load isOutputSignal] || [[$load getInst] getName] eq [$buffer getName]} {
-            continue
-        }
-        set load_box [[$load getInst] getBBox]
-        set distance [expr {abs([$load_box xMin] - [$sram_box xMin]) + abs([$load_box yMin] - [$sram_box yMin])}]
-        if {$distance < $nearest_distance} {
-            set nearest_distance $distance
-            set nearest_load [$load getInst]
-        }
-    }
-    set location [$nearest_load getLocation]
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
-    puts "cts: $inst_name gets clkbuf_sram_$sram_buffers on $feed_name"
-    incr sram_buffers
+    $clock_iterm connect $feed_net
+    puts "cts: $gate_name hangs on [$feed_net getName]"
 }
 
 # Buffer the clock ports

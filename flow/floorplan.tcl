@@ -70,6 +70,22 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set row_length [expr {2 * $die_height - 2 * $margin}]
     set tap_count [expr {int($rows * (2 + $row_length / (4 * $tap_distance)) + 2 * $macro_rows)}]
 }
+
+# Hold the frozen outline
+# The outline and every pin were fixed at the RTL freeze, and the chip's
+# floorplan places the block by them. Release 1.1's SRAM clock gates left the
+# derived height at 155.52 um with 153 um2 to spare, so later growth could
+# move it by one step. The die is therefore held at 155.52 um, and the stage
+# fails if the derivation asks for more than one step above it, which would
+# need a new floorplan and not a held one.
+set frozen_height 155.52
+if {$die_height != $frozen_height} {
+    puts [format "floorplan: derived height %.2f um, held at the frozen %.2f um" $die_height $frozen_height]
+}
+if {$die_height > $frozen_height + $step + 0.001} {
+    utl::error FLW 3 [format "derived height %.2f um is more than one step above the frozen %.2f um" $die_height $frozen_height]
+}
+set die_height $frozen_height
 set die_width [expr {2 * $die_height}]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
