@@ -28,7 +28,7 @@ ECO_HOLD_SETUP_MARGIN := 2
 # this file is included after it.
 $(eval $(call stage_stamp,eco,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(FINAL_ODB) $(ECO_BASE_SPEF),$(PNR_SETTINGS) eco_threads=$(ECO_THREADS)))
 $(eval $(call stage_stamp,eco_second,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(ECO_ODB) $(ECO_DIR)/5_3_eco.spef,$(PNR_SETTINGS) eco_threads=$(ECO_THREADS) hold_setup_margin=$(ECO_HOLD_SETUP_MARGIN)))
-$(eval $(call stage_stamp,eco_third,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(ECO_SECOND_ODB) $(ECO_DIR)/5_4_eco.spef,$(PNR_SETTINGS) eco_threads=$(ECO_THREADS) hold_setup_margin=$(ECO_HOLD_SETUP_MARGIN)))
+$(eval $(call stage_stamp,eco_third,flow/eco.tcl flow/eco_loop.sh flow/common.tcl $(FLOW_SDC_FILES) constraints/bettong_fec.eco.sdc $(ECO_SECOND_ODB) $(ECO_DIR)/5_4_eco.spef,$(PNR_SETTINGS) eco_threads=$(ECO_THREADS) hold_setup_margin=$(ECO_HOLD_SETUP_MARGIN)))
 $(eval $(call stage_stamp,eco_final,flow/final.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ECO_THIRD_ODB),$(FINAL_SETTINGS) eco_threads=$(ECO_THREADS)))
 
 # ECO on the base revision's final database
@@ -58,11 +58,23 @@ $(ECO_SECOND_ODB): private export ECO_HOLD_SETUP_MARGIN := $(ECO_HOLD_SETUP_MARG
 $(ECO_SECOND_ODB): $(STAMP_DIR)/eco_second.hash
 	$(call run_stage,5_4_eco,flow/eco.tcl)
 
-# Repair once more on the second round's extraction
+# Repair in rounds on the second round's extraction until timing is met
 # In run 12 the second round's hold buffers, sized on estimated wires, left
-# setup at -1.5 ps at SS once routed, as the base's first round had left
-# -0.5 ps. The base needs no third round, so only the ECO revision has one.
+# setup at -1.5 ps at SS once routed, and in another clean build -3.0 ps
+# that only a third round cleared. flow/eco_loop.sh therefore runs rounds
+# 5_5_eco_round1, 5_5_eco_round2 and on until setup, hold and slew are met,
+# copies the met round to 5_5_eco.odb and 5_5_eco.spef, and stops with the
+# worst setup path when a round changes nothing or the last one misses.
+# Every ECO round's figures go to reports/eco_rounds.rpt. The base needs no
+# third round, so only the ECO revision has one.
 $(ECO_DIR)/5_4_eco.spef: $(ECO_SECOND_ODB) ;
+
+# Rounds after the loop's first
+# Each round takes about 15 minutes (911 to 995 s in run 13), and in run 13
+# and the later clean build one more round cleared each miss, so four more
+# leave room and stop a loop that no longer converges within about an hour.
+# The cap stays out of the stamp, because a met result does not depend on it.
+ECO_EXTRA_ROUNDS := 4
 
 $(ECO_THIRD_ODB): private export ECO_INPUT := $(ECO_SECOND_ODB)
 $(ECO_THIRD_ODB): private export ECO_SPEF := $(ECO_DIR)/5_4_eco.spef
@@ -70,7 +82,9 @@ $(ECO_THIRD_ODB): private export ECO_OUTPUT := $(ECO_THIRD_ODB)
 $(ECO_THIRD_ODB): private export ECO_SDC := $(ECO_FLOW_SDC)
 $(ECO_THIRD_ODB): private export ECO_HOLD_SETUP_MARGIN := $(ECO_HOLD_SETUP_MARGIN)
 $(ECO_THIRD_ODB): $(STAMP_DIR)/eco_third.hash
-	$(call run_stage,5_5_eco,flow/eco.tcl)
+	OPENROAD=$(OPENROAD) ECO_EXTRA_ROUNDS=$(ECO_EXTRA_ROUNDS) flow/eco_loop.sh 5_3_eco 5_4_eco
+
+$(ECO_DIR)/5_5_eco.spef: $(ECO_THIRD_ODB) ;
 
 # Final stage of the ECO revision
 # The final stage also writes 6_final.def, 6_final.v, 6_final.spef and 6_final.gds.

@@ -274,6 +274,20 @@ proc count_changes {} {
 lassign [count_changes] added resized moved removed
 puts "eco: after repair, [llength $added] instances added, [llength $resized] resized, [llength $moved] moved, $removed removed"
 
+# Write the end figures, one key and value a line
+proc write_figures {figures added resized moved removed nets markers} {
+    global report_dir stage
+    set channel [open $report_dir/${stage}_figures.txt w]
+    foreach key {setup_wns_ss hold_wns_ff hold_wns_ss slew_pins_ss slew_pins_ff} value $figures {
+        puts $channel "$key $value"
+    }
+    foreach key {added resized moved removed nets_rerouted drc_markers} \
+        value [list $added $resized $moved $removed $nets $markers] {
+        puts $channel "$key $value"
+    }
+    close $channel
+}
+
 # Leave the database as it came when nothing changed
 # The copy is dated now, because make would otherwise find it older than the
 # stage's stamp and run the stage again.
@@ -285,6 +299,8 @@ if {![llength $added] && ![llength $resized] && ![llength $moved] && !$removed} 
     set channel [open $report_dir/${stage}_summary.rpt w]
     puts $channel "no repair needed, output equal to the input"
     close $channel
+    # The output is the input, so its end figures are those of the start
+    write_figures $start_figures 0 0 0 0 0 -
     step_done "eco stage"
     exit
 }
@@ -455,5 +471,7 @@ puts $channel [format "%-34s %12d" "instances removed" $removed]
 puts $channel [format "%-34s %12d" "nets rerouted" [dict size $touched_nets]]
 puts $channel [format "%-34s %12d" "detailed route DRC markers" $markers]
 close $channel
+write_figures $end_figures [llength $added] [llength $resized] [llength $moved] $removed \
+    [dict size $touched_nets] $markers
 puts [exec cat $report_dir/${stage}_summary.rpt]
 step_done "eco stage"
