@@ -7,63 +7,97 @@ load_checkpoint $flow_dir/4_place.odb
 set block [ord::get_db_block]
 start_stage cts
 
-# Lift the SRAM clock gates off the tree
-# Each SRAM clock pin is driven by a clock gate of its own in the wrapper.
-# The tree builder would treat that gate as a register-level sink, and the
-# macro pin would then arrive a gate delay after the registers. Each gate is
-# kept aside with the register nearest to it on the same net, and is hung on
-# the net that feeds that register's leaf buffer once the tree stands, so
-# that the gate takes the leaf buffer's place. An ICGx1 drives the macro pin
-# (25 fF) at about 300 ps at SS, so the gate is sized up to ICGx8DC, which
-# drives it at about 50 ps.
-set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
-set sram_clocks {}
-set sram_gates {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+# Lift the SRAM wrappers' clock gates off the tree
+# Each SRAM clock pin is driven by a clock gate of its own, and the wrapper's
+# address and data registers by two more. The tree builder would treat each
+# gate as a register-level sink on a tree of its own, which reaches the root
+# apart from the register tree: the macro pin then arrives a gate delay after
+# the registers, and at FF the on-chip variation of two whole trees gave the
+# macro's 50 ps hold check 30 ps less slack (the first trial of release 1.1).
+# Each gate is kept aside with the register nearest to it on the same net,
+# and is hung on the net that feeds that register's leaf buffer once the tree
+# stands, so that the gate takes a leaf buffer's place. An ICGx1 drives a
+# macro pin (25 fF) at about 300 ps at SS, so the gates are sized up: ICGx8DC
+# (about 50 ps) for a macro pin and the 40 write registers, ICGx4 for the six
+# read address registers.
+proc gate_sinks {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    return [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+}
+
+proc gate_drives_macro {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
     }
-    foreach pin {wclk rclk} {
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            continue
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
         }
-        lappend sram_clocks [list [$inst getName] $pin]
-        set gate ""
-        foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal]} {
-                set gate [$driver getInst]
-            }
-        }
-        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-            error "cts: [$inst getName]/$pin is not driven by a clock gate"
-        }
-        $gate swapMaster $sram_gate_master
-        set clock_iterm [$gate findITerm CLK]
-        set clock_net [$clock_iterm getNet]
-        set gate_x [expr {([[$gate getBBox] xMin] + [[$gate getBBox] xMax]) / 2}]
-        set gate_y [expr {([[$gate getBBox] yMin] + [[$gate getBBox] yMax]) / 2}]
-        set nearest ""
-        set nearest_distance inf
-        foreach sink [$clock_net getITerms] {
-            set sink_inst [$sink getInst]
-            set master [$sink_inst getMaster]
-            if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    }
+    return 0
+}
+
+set sram_clocks {}
+set wrapper_gates {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        foreach pin {wclk rclk} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} {
                 continue
             }
-            set box [$sink_inst getBBox]
-            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) + abs(([$box yMin] + [$box yMax]) / 2 - $gate_y)}]
-            if {$distance < $nearest_distance} {
-                set nearest_distance $distance
-                set nearest [list [$sink_inst getName] [[$sink getMTerm] getName]]
+            lappend sram_clocks [list [$inst getName] $pin]
+            set gate ""
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    set gate [$driver getInst]
+                }
             }
+            if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+                error "cts: [$inst getName]/$pin is not driven by a clock gate"
+            }
+            dict set wrapper_gates [$gate getName] $gate
         }
-        lappend sram_gates [list [$gate getName] [$clock_net getName] $nearest]
-        $clock_iterm disconnect
+    } elseif {[string match ICG* [$master getName]] && [string match *.u_sram.u_*_request_gate.* [$inst getName]]} {
+        dict set wrapper_gates [$inst getName] $inst
     }
 }
-puts "cts: [llength $sram_gates] SRAM clock gates lifted and sized to ICGx8DC"
+
+set sram_gates {}
+set large_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set small_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+dict for {gate_name gate} $wrapper_gates {
+    if {[gate_drives_macro $gate] || [gate_sinks $gate] > 8} {
+        $gate swapMaster $large_gate
+    } else {
+        $gate swapMaster $small_gate
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set clock_net [$clock_iterm getNet]
+    set gate_x [expr {([[$gate getBBox] xMin] + [[$gate getBBox] xMax]) / 2}]
+    set gate_y [expr {([[$gate getBBox] yMin] + [[$gate getBBox] yMax]) / 2}]
+    set nearest ""
+    set nearest_distance inf
+    foreach sink [$clock_net getITerms] {
+        set sink_inst [$sink getInst]
+        set master [$sink_inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set box [$sink_inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) + abs(([$box yMin] + [$box yMax]) / 2 - $gate_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest [list [$sink_inst getName] [[$sink getMTerm] getName]]
+        }
+    }
+    lappend sram_gates [list $gate_name [$clock_net getName] $nearest]
+    $clock_iterm disconnect
+    puts "cts: $gate_name lifted as [[$gate getMaster] getName], [gate_sinks $gate] sinks"
+}
+puts "cts: [llength $sram_gates] SRAM wrapper clock gates lifted"
 
 # Build the trees
 # Every clock gets its own tree from its port: core_clk from the south centre
@@ -84,10 +118,11 @@ clock_tree_synthesis \
     -apply_ndr none
 step_done "clock_tree_synthesis"
 
-# Hang the SRAM clock gates on the register tree
+# Hang the SRAM wrappers' clock gates on the register tree
 # Each gate is fed from the net that feeds the leaf buffer of its nearest
-# register, so the macro pin sits at the registers' depth. A gate whose net
-# reached no register goes back on its own net.
+# register, so the macro pins and the wrapper's registers sit at the other
+# registers' depth. A gate whose net reached no register goes back on its own
+# net.
 foreach entry $sram_gates {
     lassign $entry gate_name net_name nearest
     set clock_iterm [[$block findInst $gate_name] findITerm CLK]

@@ -229,7 +229,20 @@ puts "eco: [dict size $clock_resized] clock drivers resized"
 # Repair setup, then hold
 # Repair stops short of removing buffers, so that no start instance is lost.
 set setup_margin 2
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+set setup_args [list -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100]
+
+# Retry setup repair without rebuffering after RSZ-0074
+# The rebuffer move builds a net's tree from its global route, and on a net
+# that an earlier round rerouted it can find only part of the route and stop
+# the session (RSZ-0074, seen in the base's second round of a clean rebuild
+# of release 1.0). Sizing, pin swaps and cloning do not read the route.
+if {[catch {repair_timing {*}$setup_args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+        error $message
+    }
+    puts "eco: setup repair stopped with RSZ-0074, repeated without buffering"
+    repair_timing {*}$setup_args -skip_buffering
+}
 set hold_margin 3
 set hold_buffer_percent 3
 
