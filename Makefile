@@ -124,6 +124,7 @@ include flow/handoff.mk
 include flow/own.mk
 include flow/eco.mk
 include flow/doc.mk
+include flow/power.mk
 
 # Full sign-off of both revisions
 # Each revision's part runs the sign-off command, the project's own checks on
