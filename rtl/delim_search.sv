@@ -3,6 +3,7 @@
 module delim_search (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
     input  logic        word_valid,
     input  logic [31:0] word_data,
     input  logic [31:0] cfg_pattern,
@@ -36,11 +37,26 @@ module delim_search (
         return !total[6];
     endfunction
 
+    // Gate the correlator registers outside a search
+    // Inside a burst the lane does not search, so the window and hit
+    // registers hold and the correlators stop switching. search_enable
+    // changes only at the end of a word's first cycle or at a reset, so a word
+    // that the lane judges is always loaded whole. A word caught by the start
+    // of a burst may keep stale hits, and its verdict is not used.
+    logic search_clk;
+
+    clock_gate u_search_gate (
+        .clk         (clk),
+        .enable      (search_enable && (word_valid || first_cycle || second_cycle)),
+        .test_enable (scan_en),
+        .gated_clk   (search_clk)
+    );
+
     // Load the bits for end positions 1 to 16, then 17 to 32
     // Both halves go through the same sixteen correlators. The word stays on
     // word_data in the cycle after word_valid because the FIFO reads every
     // second cycle at most.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge search_clk) begin
         if (word_valid) begin
             search_bits <= {previous_word[30:0], word_data[31:16]};
         end else if (first_cycle) begin
@@ -79,7 +95,7 @@ module delim_search (
     // Register both halves
     // The hit vectors are encoded in the next cycle to keep the priority
     // logic off the correlator path.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge search_clk) begin
         if (first_cycle) begin
             first_hits <= hits;
         end

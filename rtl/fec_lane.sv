@@ -130,6 +130,7 @@ module fec_lane
     delim_search u_search (
         .clk           (core_clk),
         .rst           (lane_rst),
+        .scan_en       (scan_en),
         .word_valid    (word_valid),
         .word_data     (word_data),
         .cfg_pattern   (cfg_pattern),
@@ -343,6 +344,7 @@ module fec_lane
     lane_out u_out (
         .clk                (core_clk),
         .rst                (core_rst),
+        .scan_en            (scan_en),
         .rec_valid          (rec_valid),
         .rec_kind           (rec_kind),
         .rec_slot           (rec_slot),

@@ -3,6 +3,7 @@
 module lane_out (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     // Record queue head
     input  logic         rec_valid,
@@ -230,7 +231,20 @@ module lane_out (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the queue while no entry moves
+    // The stages shift only while a valid entry enters or moves on, so they
+    // hold still between codewords. A stage's contents are read only with
+    // its valid bit, which runs on the free clock.
+    logic stage_clk;
+
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (complete || marker_pending || stage_valid[0] || stage_valid[1]),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
         if (marker_pending) begin
             stage_marker[0]     <= 1'b1;
             stage_odd[0]        <= 1'b0;

@@ -132,6 +132,7 @@ module lane_front_tb;
     delim_search search (
         .clk           (core_clk),
         .rst           (lane_rst),
+        .scan_en       (1'b0),
         .word_valid    (word_valid),
         .word_data     (word_data),
         .cfg_pattern   (cfg_pattern),

@@ -102,6 +102,7 @@ module lane_out_tb;
     lane_out u_out (
         .clk                (clk),
         .rst                (rst),
+        .scan_en            (1'b0),
         .rec_valid          (rec_valid),
         .rec_kind           (rec_kind),
         .rec_slot           (rec_slot),

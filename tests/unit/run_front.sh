@@ -8,7 +8,8 @@ mkdir -p "$build"
 failures=0
 
 rtl=$root/rtl
-front_rtl="$rtl/rx_fifo.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv $rtl/delim_search.sv $rtl/burst_ctrl.sv $rtl/burst_align.sv $rtl/descrambler.sv $rtl/hdr_check.sv"
+gate_rtl="$rtl/clock_gate.sv $root/tb/models/ICGx1_ASAP7_75t_L.v"
+front_rtl="$gate_rtl $rtl/rx_fifo.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv $rtl/delim_search.sv $rtl/burst_ctrl.sv $rtl/burst_align.sv $rtl/descrambler.sv $rtl/hdr_check.sv"
 cases="positions threshold0 threshold4 threshold15 windows framing noise disabled"
 verilate="verilator --binary --timing -j 4 -Wno-ZERODLY"
 
@@ -23,6 +24,9 @@ for unit in sync_2ff reset_sync rx_fifo delim_search burst_ctrl burst_align desc
     sources="$rtl/$unit.sv"
     if [ "$unit" = rx_fifo ]; then
         sources="$sources $rtl/sync_2ff.sv"
+    fi
+    if [ "$unit" = delim_search ]; then
+        sources="$sources $gate_rtl"
     fi
     if ! verilator --lint-only -Wall $sources --top-module "$unit" > "$build/lint_$unit.log" 2>&1; then
         cat "$build/lint_$unit.log"
@@ -198,6 +202,9 @@ for unit in sync_2ff reset_sync rx_fifo delim_search burst_ctrl burst_align desc
     sources="$rtl/$unit.sv"
     if [ "$unit" = rx_fifo ]; then
         sources="$sources $rtl/sync_2ff.sv"
+    fi
+    if [ "$unit" = delim_search ]; then
+        sources="$sources $gate_rtl"
     fi
     if yosys -q -p "read_slang $sources --top $unit; synth -top $unit -flatten; tee -o $build/stat_$unit.txt stat" > "$build/yosys_$unit.log" 2>&1; then
         echo "run_front: $unit $(awk '/cells$/ {print $1; exit}' "$build/stat_$unit.txt") cells"
