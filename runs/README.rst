@@ -138,3 +138,14 @@ macro's timing rest on its typical-only view and are estimates.
      - 0, every net routed
      - base 135,043 cells, 50.85% routed; ECO 135,767 cells, 50.97%
        routed; hold buffers 4.21% of cell area in both
+   * - 14 release 1.0 rebuilt for its power breakdown
+     - c079ee0, flow of 51d11b3
+     - first post-route ECO round; second round stopped (RSZ-0074); final
+       stage by hand for power only
+     - -8.3 (first ECO round, extracted)
+     - not read
+     - +1.7 (first ECO round)
+     - 0
+     - 0
+     - 134.36 mW on the workload (estimate), 88.2 mW of it the SRAMs'
+       clock pins
