@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan later added
-four cases (R1 to R4). Each finding below names the failing case, its
+four cases (R1 to R4), and the clock gating of release 1.1 added three more
+(P1 to P3). Each finding below names the failing case, its
 severity, the change that followed and the test or run that shows the change
 works. Test names are runs of the top-level testbench (``+test=NAME``), and
 run names are records in ``runs/``. Every test and run named here has been
@@ -141,3 +142,34 @@ run.
      - A HEC failure is reported and counted only. The burst is decoded with
        its descriptor's seed and lengths.
      - ``delimiters`` (HEC failure)
+   * - P1
+     - A macro clock pin behind the wrapper's ICGx1 sees about 300 ps of
+       transition at SS (25 fF pin, the cell's Liberty), against the 120 ps
+       and 90 ps limits and the clock slew limit.
+     - serious
+     - The tree stage sizes each macro gate to ICGx8DC (about 50 ps) and
+       hangs it where a leaf buffer would be.
+     - run 15 (SRAM pins 418 to 429 ps at SS against the registers' 408 to
+       446 ps after the tree)
+   * - P2
+     - The request registers' gates were built as a tree of their own that
+       meets the register tree only at the root, so the on-chip variation of
+       both whole trees fell on the macros' 50 ps hold checks: hold -24 ps at
+       FF after the tree stage's repair, 9,480 hold buffers.
+     - serious
+     - All four gates of a wrapper hang on the feed net of their nearest
+       register's leaf buffer.
+     - run 15 (the failing case), the tree stage of run 16 on run 15's
+       placement (hold +4.1 ps at FF, 8,436 hold buffers)
+   * - P3
+     - Gating the delimiter search inside a burst could leave a judged word
+       with half of its windows unloaded, if ``search_enable`` rose between
+       a word's two search cycles.
+     - minor
+     - None needed: ``search_enable`` changes only at the end of a word's
+       first cycle (the burst's last word) or at a lane reset, which also
+       clears the search pipeline. The one word whose hits go stale is the
+       one during which a burst starts, whose verdict is not used.
+     - ``delimiters``, ``windows``, ``lane_reset`` and the front-end unit
+       bench, all passing on the gated search
+

@@ -116,7 +116,12 @@ cycle with ``word_valid`` has the count that ``word_count`` showed before it.
 ``delim_search`` computes the Hamming distance of the pattern against the 32
 windows that end in the newest word, positions 1 to 16 in the first cycle and
 17 to 32 in the second. ``burst_ctrl`` runs it on every word outside a burst
-and checks the head descriptor's window when a search ends. ``burst_align`` and ``descrambler`` produce one
+and checks the head descriptor's window when a search ends. Inside a burst
+the window and hit registers hold behind a clock gate, so the correlators do
+not switch. ``search_enable`` changes only at the end of a word's first cycle
+or at a reset, so a word that is judged is always loaded whole. The word
+during which a burst starts may keep stale hits, and its verdict is not
+used because ``burst_ctrl`` has left its search state. ``burst_align`` and ``descrambler`` produce one
 descrambled data word for every SerDes word after the delimiter.
 ``hdr_check`` takes the first data word of a burst as the header.
 
@@ -339,7 +344,10 @@ Apply pass
 for the error list with the same slot, then reads the slot one row (8 bytes)
 at a time and sends the data bytes, corrected when the list is correctable, at
 up to four bytes a cycle. Parity bytes are read no further than needed and are
-never sent. At the end it frees the slot and pops the record and the list.
+never sent. At the end it frees the slot and pops the record and the list. A
+three-stage queue carries each word's correction and framing to meet its
+row. It shifts only while a valid entry enters or moves, behind a clock
+gate, and each stage is read only with its valid bit.
 
 Shared units
 ------------
@@ -387,5 +395,6 @@ Clock gates
 ``clock_gate`` instantiates the kit's integrated clock gate with its test
 enable on ``scan_en``. It gates the syndrome accumulators, the solver's
 processing elements, the corrector's locator registers, the bus stage's data,
-the configuration registers, and the SRAMs' clocks and request registers
-(four gates per macro).
+the configuration registers, the delimiter search's window and hits, the
+apply pass's word queue, and the SRAMs' clocks and request registers (four
+gates per macro).

@@ -279,10 +279,17 @@ buffers and the lane's logic sit under straps that the macros interrupt.
 Clock trees
 -----------
 
-``core_clk`` has one tree from the south centre. The SRAMs' clock pins are
-hung on the register tree, so that the macros and the flops around them are
-balanced together. Each ``rx<n>_clk`` has a small local tree under its lane's
-pins, which reaches only the FIFO's write side.
+``core_clk`` has one tree from the south centre. Each SRAM clock pin is
+driven by a clock gate of its own in the wrapper, and the wrapper's address
+and data registers by two more. These four gates are lifted off the clock
+before the tree is built and are then hung on the net that feeds the leaf
+buffer of the register nearest to them, so that each gate takes a leaf
+buffer's place and the macro pins and the wrapper's registers are balanced
+with the flops around them. A gate that drives a macro pin (25 fF) or the 40
+write registers is an ICGx8DC, and one that drives the six read address
+registers an ICGx4, because an ICGx1 drives a macro pin at about 300 ps at
+SS. Each ``rx<n>_clk`` has a small local tree under its lane's pins, which
+reaches only the FIFO's write side.
 
 Every clock port drives a BUFx8 placed just inside the die, because the
 port's BUFx2 cannot drive the 60 to 90 um wire to the tree's root within the
@@ -291,7 +298,7 @@ whose loads see more than 60 ps at SS has its loads beyond 30 um from the
 driver moved to a repeater at their centroid. The tree builder left one
 branch buffer 100 um from the leaf buffers that it drove (run 06).
 
-The tree builder gives each of the 225 clock gates a subtree of its own and
+The tree builder gives each of the other 233 clock gates a subtree of its own and
 balances the gates against the ungated registers only coarsely. On run 08's
 placement the gated groups arrived 375 to 450 ps after the port at SS and the
 ungated registers 390 to 506 ps, a spread of 145 ps. The arrivals are
@@ -349,6 +356,14 @@ outline (311.04 x 155.52 um) is fixed with the RTL.
        only with a request (release 1.1). The wrapper takes ``scan_en`` as
        the gates' test enable. Its timing at the ports of ``slot_buffer`` is
        unchanged.
+   * - Power report of release 1.0 (run 14, estimate): the delimiter
+       search draws 4.55 mW, 3.47 mW of it in correlators that compared
+       every word with the pattern inside a burst too. The apply pass's
+       word queue shifted on every cycle.
+     - ``delim_search`` loads its window and hit registers through a clock
+       gate that opens only for a word that the lane searches, and
+       ``lane_out`` shifts its three-stage word queue through a gate that
+       opens only while a valid entry enters or moves (release 1.1).
 
 Sizing
 ------
