@@ -309,6 +309,33 @@ Every figure that rests on them is an estimate: the power (134.4 mW in run
 activity plus the specification's 0.5 mW each), the static IR drop, and the
 SRAM clock pins' arrivals.
 
+Release 1.1
+-----------
+
+Release 1.1 cuts the block's power on the sustained workload. Release 1.0
+clocked every SRAM's ``rclk`` and ``wclk`` on every cycle, and their energy
+was 88.2 of its 134.4 mW. In release 1.1 each macro clock has a clock gate
+of its own that opens only on the edge at which that port reads or writes,
+the wrapper's address and data registers load only with a request, the
+delimiter search holds its correlators inside a burst, and the apply pass's
+word queue holds between codewords. The gates' test enables are on
+``scan_en``, as every other gate's, so the scan chains and the shift mode are
+unchanged.
+
+What you see at the top:
+
+- The ports, pins, outline and port budgets are release 1.0's. The timing
+  arcs of the abstracts are of the same kinds, because every new gate is
+  inside the block and ``scan_en`` already reached clock gates' test pins.
+- The SRAM clock pins sit below their gates, at the registers' depth, so
+  the insertion delay that you balance against is still the registers'.
+- The power on the sustained workload was 51.5 mW in a trial of the SRAM
+  gating alone (run 15, estimate), of which the SRAMs draw 14.0 mW with the
+  specification's 0.5 mW each.
+
+Release 1.1's sign-off figures are not yet recorded. Until they are, the
+figures below and the views in ``build/flow/handoff/`` are release 1.0's.
+
 Revisions
 ---------
 

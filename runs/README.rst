@@ -149,3 +149,13 @@ macro's timing rest on its typical-only view and are estimates.
      - 0
      - 134.36 mW on the workload (estimate), 88.2 mW of it the SRAMs'
        clock pins
+   * - 15 trial of the gated SRAM clocks
+     - 70fff21
+     - base revision, final stage; power sign-off only
+     - +3.6 (final stage, extracted)
+     - 0
+     - +1.7 (final stage)
+     - 0
+     - 0
+     - 137,880 cells, 9,480 hold buffers (4.7%); 51.49 mW on the workload
+       (estimate)
