@@ -159,3 +159,14 @@ macro's timing rest on its typical-only view and are estimates.
      - 0
      - 137,880 cells, 9,480 hold buffers (4.7%); 51.49 mW on the workload
        (estimate)
+   * - 16 release 1.1's RTL, base revision
+     - b592ef7
+     - first post-route ECO round; final stage by hand for power and
+       clocks
+     - -12.7 (first ECO round, extracted)
+     - not read
+     - +4.6 (first ECO round)
+     - 0
+     - 0
+     - 8,935 hold buffers (4.5%); ``core_clk`` skew 53.2 ps at SS (own
+       limit 50); 48.32 mW on the workload (estimate)
