@@ -330,8 +330,9 @@ What you see at the top:
 - The SRAM clock pins sit below their gates, at the registers' depth, so
   the insertion delay that you balance against is still the registers'.
 - The power on the sustained workload was 51.5 mW in a trial of the SRAM
-  gating alone (run 15, estimate), of which the SRAMs draw 14.0 mW with the
-  specification's 0.5 mW each.
+  gating alone (run 15, estimate) and 48.3 mW with release 1.1's RTL (run
+  16, estimate), of which the SRAMs draw 14.0 mW with the specification's
+  0.5 mW each.
 
 Release 1.1's sign-off figures are not yet recorded. Until they are, the
 figures below and the views in ``build/flow/handoff/`` are release 1.0's.
