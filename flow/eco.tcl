@@ -157,6 +157,21 @@ global_route -start_incremental
 # 209 ps after routing against 120. Unchanged nets keep the SPEF.
 est::set_parasitics_src placement
 
+# Trim the routed clock skew, where the stage asks for it
+# The base revision's first round sets ECO_CLOCK_TRIM to 1: the tree stage
+# balanced core_clk on placement estimates, and flow/clock_trim.tcl delays
+# the leaf branches that arrive early on the routed database. The later
+# rounds and the ECO revision leave the tree as it is.
+if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) eq "1"} {
+    source [file join [file dirname [info script]] clock_trim.tcl]
+    clock_trim core_clk
+    foreach sdc $eco_sdc {
+        read_sdc $sdc
+    }
+    set_propagated_clock [all_clocks]
+    step_done "clock trim"
+}
+
 # Repair slew and capacitance
 # The parasitics are extracted, so the margin only covers the small detours
 # that the router takes around new cells.

@@ -13,8 +13,8 @@ FINAL_SETTINGS := $(PNR_SETTINGS) klayout=$(shell klayout -v 2>/dev/null)
 $(eval $(call stage_stamp,cts,flow/cts.tcl flow/common.tcl $(FLOW_SDC_FILES) $(PLACED_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,grt,flow/grt.tcl flow/common.tcl $(FLOW_SDC_FILES) $(CTS_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,route,flow/route.tcl flow/common.tcl $(GRT_ODB),$(PNR_SETTINGS)))
-$(eval $(call stage_stamp,post_route_eco,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ROUTE_ODB),$(PNR_SETTINGS)))
-$(eval $(call stage_stamp,second_eco,flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) $(POST_ROUTE_ECO_ODB) $(FLOW_DIR)/5_3_eco.spef,$(PNR_SETTINGS)))
+$(eval $(call stage_stamp,post_route_eco,flow/eco.tcl flow/clock_trim.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ROUTE_ODB),$(PNR_SETTINGS)))
+$(eval $(call stage_stamp,second_eco,flow/eco.tcl flow/eco_loop.sh flow/common.tcl $(FLOW_SDC_FILES) $(POST_ROUTE_ECO_ODB) $(FLOW_DIR)/5_3_eco.spef,$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,final,flow/final.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SECOND_ECO_ODB),$(FINAL_SETTINGS)))
 
 # Stages
@@ -29,23 +29,30 @@ $(ROUTE_ODB): $(STAMP_DIR)/route.hash
 	$(call run_stage,5_route,flow/route.tcl)
 
 # Repair the last slew, setup and hold misses on extracted parasitics
+# The first round also trims the routed core_clk skew (flow/clock_trim.tcl).
+$(POST_ROUTE_ECO_ODB): private export ECO_CLOCK_TRIM := 1
 $(POST_ROUTE_ECO_ODB): private export ECO_INPUT := $(ROUTE_ODB)
 $(POST_ROUTE_ECO_ODB): private export ECO_OUTPUT := $(POST_ROUTE_ECO_ODB)
 $(POST_ROUTE_ECO_ODB): $(STAMP_DIR)/post_route_eco.hash
 	$(call run_stage,5_3_eco,flow/eco.tcl)
 
-# Repair again on the first round's extraction
+# Repair again on the first round's extraction, in rounds until timing is met
 # The first round sizes its new cells on estimated wires, and in run 11 a new
-# buffer's routed net made setup miss by 0.5 ps. The second round starts from
-# the first round's database and SPEF, and copies its input when nothing
-# misses.
+# buffer's routed net made setup miss by 0.5 ps. Run 16's first round ended
+# at -12.7 ps at SS, more than one more round may clear. flow/eco_loop.sh
+# therefore runs rounds 5_4_eco_round1, 5_4_eco_round2 and on from the first
+# round's database and SPEF until setup, hold and slew are met, copies the
+# met round to 5_4_eco.odb and 5_4_eco.spef, and stops with the worst setup
+# path when a round changes nothing or the last one misses. A round that
+# finds nothing to repair copies its input. The rounds' figures go to
+# reports/eco_rounds.rpt. ECO_EXTRA_ROUNDS comes from flow/eco.mk.
 $(FLOW_DIR)/5_3_eco.spef: $(POST_ROUTE_ECO_ODB) ;
 
 $(SECOND_ECO_ODB): private export ECO_INPUT := $(POST_ROUTE_ECO_ODB)
 $(SECOND_ECO_ODB): private export ECO_SPEF := $(FLOW_DIR)/5_3_eco.spef
 $(SECOND_ECO_ODB): private export ECO_OUTPUT := $(SECOND_ECO_ODB)
 $(SECOND_ECO_ODB): $(STAMP_DIR)/second_eco.hash
-	$(call run_stage,5_4_eco,flow/eco.tcl)
+	OPENROAD=$(OPENROAD) ECO_EXTRA_ROUNDS=$(ECO_EXTRA_ROUNDS) flow/eco_loop.sh 5_3_eco
 
 $(FINAL_ODB): private export FINAL_INPUT := $(SECOND_ECO_ODB)
 $(FINAL_ODB): $(STAMP_DIR)/final.hash
