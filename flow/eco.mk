@@ -170,3 +170,11 @@ signoff-eco: $(ECO_FINAL_ODB)
 	echo "signoff-eco: every part passed"
 
 .PHONY: signoff-eco
+
+# Slack of release 1.0's thinnest paths on the ECO revision, under its constraints
+named-paths-eco: $(ECO_FINAL_ODB)
+	NAMED_DB=$(ECO_FINAL_ODB) NAMED_SPEF=$(ECO_DIR)/6_final.spef NAMED_SDC="$(ECO_FLOW_SDC)" \
+	    NAMED_REPORT=$(ECO_REPORT_DIR)/named_paths.rpt FLOW_DIR=$(ECO_DIR) \
+	    $(OPENROAD_RUN) -log $(ECO_LOG_DIR)/named_paths.log flow/named_paths.tcl
+
+.PHONY: named-paths-eco

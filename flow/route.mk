@@ -78,3 +78,10 @@ final-image: $(FINAL_IMAGE)
 
 .PHONY: cts grt route post-route-eco second-eco final final-image
 
+
+# Slack of release 1.0's thinnest paths on the final database
+named-paths: $(FINAL_ODB)
+	NAMED_DB=$(FINAL_ODB) NAMED_SPEF=$(FLOW_DIR)/6_final.spef NAMED_REPORT=$(REPORT_DIR)/named_paths.rpt \
+	    $(OPENROAD_RUN) -log $(LOG_DIR)/named_paths.log flow/named_paths.tcl
+
+.PHONY: named-paths
