@@ -313,6 +313,19 @@ a step late is taken out in the next round. Four rounds of this took run
 09's placement from 96 ps to 41 ps at SS and from 63 ps to 33 ps at FF, with
 about 480 delay buffers.
 
+The balance rests on placement estimates, and routing moves the arrivals by
+-24 to +6 ps depending on where a branch runs. Run 16's tree, balanced to
+41.8 ps at SS on the placement, spread 53.2 ps when routed, against the
+project's own 50 ps. The base revision's first post-route ECO round
+therefore reads the arrivals on the routed database's extracted parasitics,
+without derates, and puts BUFx4 delay buffers ahead of each leaf driver (a
+leaf buffer or a clock gate) whose earliest sink arrives more than 40 ps
+before the tree's latest sink, as many as bring it within 40 ps while its own
+latest sink stays 3 ps before the tree's, in two passes. Timing repair,
+legalization and routing of the same round follow. On run 16's routed
+database this put 138 delay buffers in and gave 39.9 ps at SS and 32.3 ps
+at FF once routed (the trial in run 17's record).
+
 Implementation
 --------------
 
