@@ -138,7 +138,12 @@ include flow/power.mk
 # revision's detailed route (25 GB) was killed for want of memory while the
 # base's sign-off ran beside it, so the ECO rounds now have the machine to
 # themselves. The ECO revision's layout is on the critical path either way.
+# The two sign-off commands take turns through a lock (SIGNOFF_LOCK), while
+# the other parts still run side by side: in the first clean build of
+# release 1.1 the two commands side by side used all 47 GB, and the ECO
+# revision's (12.5 GB of its own, besides its timing sessions) was killed.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOCK := build/signoff.lock
 
 signoff: $(FINAL_ODB) $(ECO_FINAL_ODB)
 	@failed=""; \
@@ -152,7 +157,9 @@ signoff: $(FINAL_ODB) $(ECO_FINAL_ODB)
 signoff-base: $(FINAL_ODB)
 	@failed=""; \
 	echo "signoff-base: full run on $(FINAL_ODB)"; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	mkdir -p build; \
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS) \
+	    || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-final OWN_NETLIST=$(FLOW_DIR)/6_final.v || failed="$$failed own-final"; \
 	SCAN_SIM_DIR=build/scan/final tests/scan/run_scan_sim.sh $(FINAL_ODB) $(REPORT_DIR)/4_place_scan_chains.rpt \
 	    || failed="$$failed scan-sim"; \

@@ -158,7 +158,9 @@ eco-own-fault: $(FINAL_ODB) $(ECO_FINAL_ODB) $(ECO_DIR)/6_final.spef
 signoff-eco: $(ECO_FINAL_ODB)
 	@failed=""; \
 	echo "signoff-eco: full run on $(ECO_FINAL_ODB)"; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out build/signoff/eco $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	mkdir -p build; \
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out build/signoff/eco $(SIGNOFF_ARGS) \
+	    || failed="$$failed signoff"; \
 	FOUR_STATE_DIR=$(ECO_OWN_DIR)/four_state $(MAKE) --no-print-directory own-final OWN_FINAL_DB=$(ECO_FINAL_ODB) \
 	    OWN_NETLIST=$(ECO_DIR)/6_final.v OWN_DIR=$(ECO_OWN_DIR) || failed="$$failed own-final"; \
 	$(MAKE) --no-print-directory eco-own || failed="$$failed eco-own"; \

@@ -38,9 +38,12 @@ echo "four-state: building cell models from ${#commands[@]} Liberty files"
 timeout 600 yosys -q -p "${commands[*]} write_verilog -noattr $work/cells.v" >"$work/cells.log" 2>&1 \
     || fail "cell models failed, see $work/cells.log"
 
+# Model the clock gate's other sizes on ICGx1
+"$root/tests/own/icg_sizes.sh" "$netlist" "$work/icg_sizes.v" || fail "clock gate sizes failed"
+
 # Check that every cell of the netlist has a model
 models=$(grep -ho '^module [A-Za-z0-9_]*' "$work/cells.v" "$root/tb/models/ICGx1_ASAP7_75t_L.v" \
-    "$root/tb/models/fakeregfile_64x64.sv" | awk '{print $2}' | sort -u)
+    "$work/icg_sizes.v" "$root/tb/models/fakeregfile_64x64.sv" | awk '{print $2}' | sort -u)
 used=$(grep -o '^ *[A-Za-z][A-Za-z0-9_]* [A-Za-z_\\]' "$netlist" | awk '{print $1}' \
     | grep -v -x -e module -e input -e output -e wire -e inout -e assign -e reg | sort -u)
 missing=$(comm -13 <(echo "$models") <(echo "$used"))
@@ -50,7 +53,7 @@ echo "four-state: $(wc -w <<<"$used") cell types in $netlist, all modelled"
 # Compile and run
 echo "four-state: compiling with Icarus"
 timeout 1200 iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb \
-    "$root/tests/own/four_state_tb.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.v" \
+    "$root/tests/own/four_state_tb.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.v" "$work/icg_sizes.v" \
     "$root/tb/models/fakeregfile_64x64.sv" "$work/cells.v" "$netlist" >"$work/compile.log" 2>&1 \
     || fail "compile failed or timed out, see $work/compile.log"
 echo "four-state: simulating${fault:+ with fault $fault}"

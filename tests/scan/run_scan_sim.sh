@@ -54,11 +54,14 @@ echo "scan-sim: building cell models from ${#libraries[@]} Liberty files"
 yosys -q -p "${libraries[*]} write_verilog -noattr $work/cells.v" >"$work/cells.log" 2>&1 \
     || fail "cell models failed, see $work/cells.log"
 
+# Model the clock gate's other sizes on ICGx1
+"$root/tests/own/icg_sizes.sh" "$work/netlist.v" "$work/icg_sizes.v" || fail "clock gate sizes failed"
+
 # Compile and run
 echo "scan-sim: compiling with Icarus"
 iverilog -g2012 -o "$work/scan.vvp" -s scan_shift_tb \
     "$root/tests/scan/scan_shift_tb.sv" "$root/tests/scan/TAPCELL_ASAP7_75t_L.v" \
-    "$root/tb/models/ICGx1_ASAP7_75t_L.v" "$root/tb/models/fakeregfile_64x64.sv" \
+    "$root/tb/models/ICGx1_ASAP7_75t_L.v" "$work/icg_sizes.v" "$root/tb/models/fakeregfile_64x64.sv" \
     "$work/cells.v" "$work/netlist.v" >"$work/compile.log" 2>&1 \
     || fail "compile failed, see $work/compile.log"
 echo "scan-sim: shifting, which takes about ten minutes"
