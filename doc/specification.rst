@@ -326,6 +326,20 @@ legalization and routing of the same round follow. On run 16's routed
 database this put 138 delay buffers in and gave 39.9 ps at SS and 32.3 ps
 at FF once routed (the trial in run 17's record).
 
+Before the trim, the same round repairs the routed clock slew
+(``flow/clock_slew.tcl``). Sign-off holds register and SRAM clock pins to
+60 ps at TT, and run 17's base missed it on 26 pins (67.2 ps at TT) behind
+one SRAM wrapper's write request gate, an ICGx8DC that drives 41 registers,
+and one descriptor queue leaf. The ECO revision may not change the tree,
+yet one of its rounds resized a clock gate whose output stood at 111 ps at
+SS. The repair therefore holds register and SRAM clock pins to 58 ps at SS
+(TT read 0.90 to 0.94 times SS on the failing pins) and the tree's own
+pins to 85 ps, by the next size of the driver or, where there is none, a
+BUFx16f leaf buffer for its loads, and the ECO revision's rounds only list
+a slow clock driver. On run 17's base this made 18 changes and left no
+register clock pin over 58 ps at SS on estimated wires; it has not yet
+been routed.
+
 Implementation
 --------------
 

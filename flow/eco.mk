@@ -42,6 +42,7 @@ $(ECO_ODB): private export ECO_OUTPUT := $(ECO_ODB)
 $(ECO_ODB): private export ECO_SDC := $(ECO_FLOW_SDC)
 $(ECO_ODB) $(ECO_SECOND_ODB) $(ECO_THIRD_ODB) $(ECO_FINAL_ODB): private export override FLOW_DIR := $(ECO_DIR)
 $(ECO_ODB) $(ECO_SECOND_ODB) $(ECO_THIRD_ODB) $(ECO_FINAL_ODB): private export override THREADS := $(ECO_THREADS)
+$(ECO_ODB) $(ECO_SECOND_ODB) $(ECO_THIRD_ODB): private export ECO_FROZEN_CLOCK := 1
 $(ECO_ODB) $(ECO_SECOND_ODB) $(ECO_THIRD_ODB) $(ECO_FINAL_ODB): private override LOG_DIR := $(ECO_LOG_DIR)
 $(ECO_ODB) $(ECO_SECOND_ODB) $(ECO_THIRD_ODB) $(ECO_FINAL_ODB): private override REPORT_DIR := $(ECO_REPORT_DIR)
 $(ECO_ODB): $(STAMP_DIR)/eco.hash

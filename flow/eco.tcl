@@ -157,12 +157,18 @@ global_route -start_incremental
 # 209 ps after routing against 120. Unchanged nets keep the SPEF.
 est::set_parasitics_src placement
 
-# Trim the routed clock skew, where the stage asks for it
-# The base revision's first round sets ECO_CLOCK_TRIM to 1: the tree stage
-# balanced core_clk on placement estimates, and flow/clock_trim.tcl delays
-# the leaf branches that arrive early on the routed database. The later
-# rounds and the ECO revision leave the tree as it is.
+# Repair the routed clock tree, where the stage asks for it
+# The base revision's first round sets ECO_CLOCK_TRIM to 1. First
+# flow/clock_slew.tcl brings register and SRAM clock pins to 58 ps at SS
+# (sign-off's 60 ps at TT, which read 0.90 to 0.94 times SS in run 17) and
+# the tree's own pins to 85 ps (under the ECO revision's 90 ps, since the
+# ECO revision may not change the tree). Then, since the tree stage balanced
+# core_clk on placement estimates, flow/clock_trim.tcl delays the leaf
+# branches that arrive early on the routed database. The later rounds and
+# the ECO revision leave the tree as it is.
 if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) eq "1"} {
+    source [file join [file dirname [info script]] clock_slew.tcl]
+    clock_slew_repair 58.0 85.0
     source [file join [file dirname [info script]] clock_trim.tcl]
     clock_trim core_clk
     foreach sdc $eco_sdc {
@@ -180,6 +186,7 @@ repair_design -slew_margin $slew_margin
 step_done "repair_design"
 
 # Upsize clock drivers over the slew limit
+# Not in the ECO revision (ECO_FROZEN_CLOCK), whose tree sign-off freezes.
 # repair_design leaves clock nets alone. Under the 90 ps limit of run 08, a
 # clock gate's long output wire and a repeater that drives two SRAM clock
 # pins (50 fF) were over it. Each such driver takes the next size, which
@@ -216,6 +223,13 @@ for {set round 1} {$round <= 3} {incr round} {
                 }
             }
         }
+    }
+    # The ECO revision's tree is frozen: list the drivers and leave them
+    if {[info exists ::env(ECO_FROZEN_CLOCK)] && $::env(ECO_FROZEN_CLOCK) eq "1"} {
+        dict for {name pin_name} $drivers {
+            puts "eco: $pin_name is slow on a clock net, and $name is left as it is, since the clock tree is frozen"
+        }
+        break
     }
     set changed 0
     dict for {name pin_name} $drivers {

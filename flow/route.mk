@@ -13,7 +13,7 @@ FINAL_SETTINGS := $(PNR_SETTINGS) klayout=$(shell klayout -v 2>/dev/null)
 $(eval $(call stage_stamp,cts,flow/cts.tcl flow/common.tcl $(FLOW_SDC_FILES) $(PLACED_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,grt,flow/grt.tcl flow/common.tcl $(FLOW_SDC_FILES) $(CTS_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,route,flow/route.tcl flow/common.tcl $(GRT_ODB),$(PNR_SETTINGS)))
-$(eval $(call stage_stamp,post_route_eco,flow/eco.tcl flow/clock_trim.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ROUTE_ODB),$(PNR_SETTINGS)))
+$(eval $(call stage_stamp,post_route_eco,flow/eco.tcl flow/clock_slew.tcl flow/clock_trim.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ROUTE_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,second_eco,flow/eco.tcl flow/eco_loop.sh flow/common.tcl $(FLOW_SDC_FILES) $(POST_ROUTE_ECO_ODB) $(FLOW_DIR)/5_3_eco.spef,$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,final,flow/final.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SECOND_ECO_ODB),$(FINAL_SETTINGS)))
 
@@ -29,7 +29,8 @@ $(ROUTE_ODB): $(STAMP_DIR)/route.hash
 	$(call run_stage,5_route,flow/route.tcl)
 
 # Repair the last slew, setup and hold misses on extracted parasitics
-# The first round also trims the routed core_clk skew (flow/clock_trim.tcl).
+# The first round also repairs the routed clock slew (flow/clock_slew.tcl) and
+# trims the routed core_clk skew (flow/clock_trim.tcl).
 $(POST_ROUTE_ECO_ODB): private export ECO_CLOCK_TRIM := 1
 $(POST_ROUTE_ECO_ODB): private export ECO_INPUT := $(ROUTE_ODB)
 $(POST_ROUTE_ECO_ODB): private export ECO_OUTPUT := $(POST_ROUTE_ECO_ODB)
