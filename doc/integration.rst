@@ -330,9 +330,14 @@ What you see at the top:
 - The SRAM clock pins sit below their gates, at the registers' depth, so
   the insertion delay that you balance against is still the registers'.
 - The power on the sustained workload was 51.5 mW in a trial of the SRAM
-  gating alone (run 15, estimate) and 48.3 mW with release 1.1's RTL (run
-  16, estimate), of which the SRAMs draw 14.0 mW with the specification's
-  0.5 mW each.
+  gating alone (run 15, estimate) and 48.5 mW for the base revision of
+  release 1.1's first whole build (run 17, sign-off, estimate), of which
+  the SRAMs draw 14.0 mW with the specification's 0.5 mW each.
+- The ``core_clk`` tree is deeper: in run 17 its mean insertion delay at
+  the registers was 450.1 ps at SS against release 1.0's 410.8 ps (run 13),
+  because the balance lifts the gated subtrees to the registers' depth.
+  Budget the top's tree for the new latency once release 1.1's views are
+  signed off.
 
 Release 1.1's sign-off figures are not yet recorded. Until they are, the
 figures below and the views in ``build/flow/handoff/`` are release 1.0's.

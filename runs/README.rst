@@ -170,3 +170,14 @@ macro's timing rest on its typical-only view and are estimates.
      - 0
      - 8,935 hold buffers (4.5%); ``core_clk`` skew 53.2 ps at SS (own
        limit 50); 48.32 mW on the workload (estimate)
+   * - 17 first clean build of release 1.1
+     - a32ad4d, sign-off parts at c8209ae
+     - both revisions: GDS, full sign-off; base failed on clock slew at TT,
+       ECO revision on ``frozen`` and clock slew
+     - base +2.0, ECO +2.1 (flow, extracted)
+     - 0
+     - base +3.0, ECO +3.0 (flow, extracted)
+     - 0
+     - 0, every net routed
+     - base 48.53 mW on the workload (estimate), ``core_clk`` skew 40.7 ps
+       at SS; ECO revision 1,046 added and 277 resized (0.91%)
