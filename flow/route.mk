@@ -86,3 +86,15 @@ named-paths: $(FINAL_ODB)
 	    $(OPENROAD_RUN) -log $(LOG_DIR)/named_paths.log flow/named_paths.tcl
 
 .PHONY: named-paths
+
+# Timing arcs of the hand-off Liberty views against an earlier release's
+# LIB_ARCS_OLD names the earlier release's folder of views, for example a
+# build of release 1.0's commit: make lib-arcs LIB_ARCS_OLD=../rel10/build/flow/handoff
+lib-arcs:
+	@[[ -n "$(LIB_ARCS_OLD)" ]] || { echo "lib-arcs: give LIB_ARCS_OLD, the earlier views' folder"; exit 1; }
+	@for corner in slow fast; do \
+	    echo "lib-arcs: $(DESIGN)_$$corner.lib"; \
+	    python3 flow/lib_arcs.py $(LIB_ARCS_OLD)/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
+	done
+
+.PHONY: lib-arcs
