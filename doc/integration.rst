@@ -324,23 +324,28 @@ unchanged.
 
 What you see at the top:
 
-- The ports, pins, outline and port budgets are release 1.0's. The timing
-  arcs of the abstracts are of the same kinds, because every new gate is
-  inside the block and ``scan_en`` already reached clock gates' test pins.
+- The ports, pins, outline and port budgets are release 1.0's. The
+  Liberty views of run 18's base revision have the same 1,185 pins and
+  1,730 timing arcs, of the same kinds, as release 1.0's views at SS and FF
+  (``make lib-arcs``; release 1.0's views written at 51d11b3 from its
+  rebuild on this machine, run 14), because every new gate is inside the block and
+  ``scan_en`` already reached clock gates' test pins.
 - The SRAM clock pins sit below their gates, at the registers' depth, so
   the insertion delay that you balance against is still the registers'.
-- The power on the sustained workload was 51.5 mW in a trial of the SRAM
-  gating alone (run 15, estimate) and 48.5 mW for the base revision of
-  release 1.1's first whole build (run 17, sign-off, estimate), of which
-  the SRAMs draw 14.0 mW with the specification's 0.5 mW each.
-- The ``core_clk`` tree is deeper: in run 17 its mean insertion delay at
-  the registers was 450.1 ps at SS against release 1.0's 410.8 ps (run 13),
-  because the balance lifts the gated subtrees to the registers' depth.
-  Budget the top's tree for the new latency once release 1.1's views are
-  signed off.
+- The power on the sustained workload is 48.5 mW for the base revision in
+  run 18 (sign-off, estimate), against 134.4 mW in release 1.0, of which
+  the SRAMs draw 14.0 mW with the specification's 0.5 mW each. The ECO revision draws 48.6 mW.
+- The ``core_clk`` tree is deeper: in run 18 its mean insertion delay at
+  the registers is 450.2 ps at SS (sign-off) against release 1.0's 410.8 ps
+  (run 13), because the balance lifts the gated subtrees to the registers'
+  depth. Budget the top's tree for the new latency. The skew at the
+  registers and SRAM pins is 48.8 ps at SS and 34.1 ps at FF (run 18, own
+  check), and the port registers lie within 19.2 ps of the mean.
 
-Release 1.1's sign-off figures are not yet recorded. Until they are, the
-figures below and the views in ``build/flow/handoff/`` are release 1.0's.
+Release 1.1 is not declared until ``signoff run --release`` has passed on
+both revisions. Until then, the figures below and the revision table are
+release 1.0's, and run 18's views are in ``build/flow/handoff/`` and
+``build/flow_eco/handoff/`` of a build of 8c7f3d6.
 
 Revisions
 ---------

@@ -181,3 +181,15 @@ macro's timing rest on its typical-only view and are estimates.
      - 0, every net routed
      - base 48.53 mW on the workload (estimate), ``core_clk`` skew 40.7 ps
        at SS; ECO revision 1,046 added and 277 resized (0.91%)
+   * - 18 release 1.1, both revisions rebuilt
+     - 8c7f3d6
+     - both revisions: GDS, full sign-off recorded; base ``SIGNOFF PASS``,
+       ECO revision ``SIGNOFF PASS`` (own clock skew 53.8 ps at SS, over the 50 ps aim); release runs not yet run
+     - base +2.3, ECO +0.2 (sign-off)
+     - 0
+     - base +3.0, ECO +3.0 (sign-off)
+     - 0
+     - 0, every net routed
+     - base 48.53 mW on the workload (estimate), ``core_clk`` skew 48.8 ps
+       at SS, clock slew 51.0 ps at TT; ECO revision 1,444 added or
+       resized (0.99%), 72 moved (0.05%)

@@ -1,31 +1,31 @@
 name,figure,value
 bettong_fec,bench_header_cycles,7.99
 bettong_fec,bench_lane_gbps,9.95334
-bettong_fec,cell_area_um2,19622.4
+bettong_fec,cell_area_um2,20116.8
 bettong_fec,core_area_um2,46376.1
 bettong_fec,die_area_um2,48372.9
 bettong_fec,excepted_endpoints,692
 bettong_fec,exceptions,10
-bettong_fec,hold_slack_ns,0.001769
+bettong_fec,hold_slack_ns,0.003029
 bettong_fec,max_delays_ns,11
 bettong_fec,period_ns,1
-bettong_fec,power_mw,134.364
-bettong_fec,setup_slack_ns,0.003939
-bettong_fec,synth_cells,114058
-bettong_fec,timed_endpoints,80863
-bettong_fec,wire_length_um,820708
+bettong_fec,power_mw,48.527
+bettong_fec,setup_slack_ns,0.00233
+bettong_fec,synth_cells,115129
+bettong_fec,timed_endpoints,83215
+bettong_fec,wire_length_um,831963
 bettong_fec_eco,bench_header_cycles,7.99
 bettong_fec_eco,bench_lane_gbps,9.95334
-bettong_fec_eco,cell_area_um2,19680.5
+bettong_fec_eco,cell_area_um2,20213.3
 bettong_fec_eco,core_area_um2,46376.1
 bettong_fec_eco,die_area_um2,48372.9
 bettong_fec_eco,excepted_endpoints,692
 bettong_fec_eco,exceptions,10
-bettong_fec_eco,hold_slack_ns,0.003113
+bettong_fec_eco,hold_slack_ns,0.003015
 bettong_fec_eco,max_delays_ns,11
 bettong_fec_eco,period_ns,1
-bettong_fec_eco,power_mw,134.384
-bettong_fec_eco,setup_slack_ns,0.00221
-bettong_fec_eco,synth_cells,114058
-bettong_fec_eco,timed_endpoints,80863
-bettong_fec_eco,wire_length_um,820642
+bettong_fec_eco,power_mw,48.6045
+bettong_fec_eco,setup_slack_ns,0.000182
+bettong_fec_eco,synth_cells,115129
+bettong_fec_eco,timed_endpoints,83215
+bettong_fec_eco,wire_length_um,831747
