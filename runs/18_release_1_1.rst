@@ -196,7 +196,7 @@ rebuilt, levels, faults, record``.
   the change comes from the rounds' new cells and rerouted wires beside it;
   its cause was not read in this session.
 - Hand-off views of the ECO revision were written and read back
-  (``make handoff-eco``, run by hand beside the sign-off command). The
+  (``make handoff-eco``, started outside ``make signoff`` beside the sign-off command). The
   ECO part's later steps inside ``make signoff`` (own checks, margins,
   scan shift simulation) were still running when this record was written
   and were ended by the stop that landed it.
