@@ -196,10 +196,17 @@ rebuilt, levels, faults, record``.
   the change comes from the rounds' new cells and rerouted wires beside it;
   its cause was not read in this session.
 - Hand-off views of the ECO revision were written and read back
-  (``make handoff-eco``, started outside ``make signoff`` beside the sign-off command). The
-  ECO part's later steps inside ``make signoff`` (own checks, margins,
-  scan shift simulation) were still running when this record was written
-  and were ended by the stop that landed it.
+  (``make handoff-eco``, started outside ``make signoff`` beside the sign-off command).
+- ``make signoff`` itself ran on after this record was written: its log
+  ends at 12:33 with ``signoff-eco: failed: own-final`` and ``signoff:
+  failed: eco``, so the run as a whole failed on the ECO revision's own
+  clock skew check. The ECO part's other steps passed there: the own
+  checks other than clock skew, the four-state simulation (500 cycles),
+  ``make eco-own``, the base's margins under the ECO constraints
+  (``make eco-margins``), the scan shift simulation of all 16 chains and
+  the hand-off views (written a second time and read back). An earlier
+  version of this record said that these steps had been ended by the
+  session's stop; the build folder's log shows that they were not.
 
 Power
 -----
@@ -335,3 +342,24 @@ Not run or not made
   step, on this build and the commit that records its figures.
 - The slew figure at SS on the first round's routed database comes from
   a script that is not in the repository.
+
+Release runs
+------------
+
+In the next session, on this run's build folder (which survived) and at
+a1a2b9d, the commit that records this run's figures, one after the other
+(they cannot run side by side for want of memory):
+
+- ``signoff run signoff/bettong_fec.toml --release``: ``SIGNOFF PASS
+  bettong_fec: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults`` (41 minutes), the record check included (17 of 17
+  figures as recorded).
+- ``signoff run signoff/bettong_fec_eco.toml --release``: ``SIGNOFF PASS
+  bettong_fec_eco: 30 passed; not applicable: antenna, rebuilt, levels,
+  faults`` (50 minutes), ``frozen`` and the record check (17 of 17)
+  included.
+
+Release 1.1 is still not declared on this run: the ECO revision misses
+the project's own 50 ps ``core_clk`` skew aim (53.8 ps at SS, above), a
+target that release 1.0 met on both revisions, and ``make signoff`` fails
+on it.

@@ -184,7 +184,7 @@ macro's timing rest on its typical-only view and are estimates.
    * - 18 release 1.1, both revisions rebuilt
      - 8c7f3d6
      - both revisions: GDS, full sign-off recorded; base ``SIGNOFF PASS``,
-       ECO revision ``SIGNOFF PASS`` (own clock skew 53.8 ps at SS, over the 50 ps aim); release runs not yet run
+       ECO revision ``SIGNOFF PASS`` (own clock skew 53.8 ps at SS, over the 50 ps aim, so ``make signoff`` failed); both ``SIGNOFF PASS`` with ``--release`` at a1a2b9d
      - base +2.3, ECO +0.2 (sign-off)
      - 0
      - base +3.0, ECO +3.0 (sign-off)
