@@ -97,6 +97,11 @@ proc clock_slew_pass {sink_limit inner_limit} {
             incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
             incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
+        # A second round numbers its buffers after the first round's
+        while {[$block findInst clkbuf_slew_$clock_slew_buffers] ne "NULL"
+               || [$block findNet clknet_slew_$clock_slew_buffers] ne "NULL"} {
+            incr clock_slew_buffers
+        }
         set buffer [odb::dbInst_create $block $leaf_master clkbuf_slew_$clock_slew_buffers]
         set out [odb::dbNet_create $block clknet_slew_$clock_slew_buffers]
         $out setSigType CLOCK

@@ -158,14 +158,18 @@ global_route -start_incremental
 est::set_parasitics_src placement
 
 # Repair the routed clock tree, where the stage asks for it
-# The base revision's first round sets ECO_CLOCK_TRIM to 1. First
+# The base revision's first round and the first round of its loop set
+# ECO_CLOCK_TRIM to 1; the second works on the first one's routed
+# extraction, where the first sees the slew repair's new nets only as
+# estimates (in run 18 two such branches routed 10 to 13 ps later). First
 # flow/clock_slew.tcl brings register and SRAM clock pins to 58 ps at SS
 # (sign-off's 60 ps at TT, which read 0.90 to 0.94 times SS in run 17) and
 # the tree's own pins to 85 ps (under the ECO revision's 90 ps, since the
 # ECO revision may not change the tree). Then, since the tree stage balanced
-# core_clk on placement estimates, flow/clock_trim.tcl delays the leaf
-# branches that arrive early on the routed database. The later rounds and
-# the ECO revision leave the tree as it is.
+# core_clk on placement estimates, flow/clock_trim.tcl takes a delay buffer
+# out of the leaf branches that arrive late on the routed database and
+# delays those that arrive early. The later rounds and the ECO revision
+# leave the tree as it is.
 if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) eq "1"} {
     source [file join [file dirname [info script]] clock_slew.tcl]
     clock_slew_repair 58.0 85.0
@@ -378,6 +382,12 @@ foreach inst [concat $added $resized $moved] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched_nets [$net getName] $net
         }
+    }
+}
+# The clock trim's feed nets that took a removed buffer's load
+if {[info exists clock_trim_nets]} {
+    foreach net $clock_trim_nets {
+        dict set touched_nets [$net getName] $net
     }
 }
 dict for {name net} $touched_nets {

@@ -11,6 +11,10 @@ final_odb=$ECO_OUTPUT
 final_spef=${final_odb%.odb}.spef
 base=$(basename "$final_odb" .odb)
 extra_rounds=${ECO_EXTRA_ROUNDS:-4}
+# ECO_LOOP_CLOCK_TRIM=1 repairs and trims the clock tree in the first round
+# only (ECO_CLOCK_TRIM in flow/eco.tcl), on the earlier round's extraction.
+loop_clock_trim=${ECO_LOOP_CLOCK_TRIM:-0}
+[[ $loop_clock_trim == 0 || $loop_clock_trim == 1 ]] || { echo "eco-loop: ECO_LOOP_CLOCK_TRIM is '$loop_clock_trim', not 0 or 1"; exit 1; }
 earlier_stages=("$@")
 
 # Take a stand-in for OpenROAD from ECO_ROUND_STAND_IN, which only tests/eco/run_loop_test.sh sets
@@ -158,7 +162,9 @@ for ((round = 1; round <= last_round; round++)); do
     # Run the round on the previous round's database and extraction
     echo "$stage: started on $(basename "$input")"
     start=$(date +%s)
-    ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$flow_dir/$stage.odb \
+    clock_trim=0
+    ((round > 1)) || clock_trim=$loop_clock_trim
+    ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$flow_dir/$stage.odb ECO_CLOCK_TRIM=$clock_trim \
         "$openroad" -no_init -no_splash -exit -threads "$THREADS" -log "$log" "$root/flow/eco.tcl" \
         || stop "$stage failed, see $log"
     echo "$stage: $(( $(date +%s) - start )) s" | tee -a "$log"

@@ -14,7 +14,7 @@ $(eval $(call stage_stamp,cts,flow/cts.tcl flow/common.tcl $(FLOW_SDC_FILES) $(P
 $(eval $(call stage_stamp,grt,flow/grt.tcl flow/common.tcl $(FLOW_SDC_FILES) $(CTS_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,route,flow/route.tcl flow/common.tcl $(GRT_ODB),$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,post_route_eco,flow/eco.tcl flow/clock_slew.tcl flow/clock_trim.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ROUTE_ODB),$(PNR_SETTINGS)))
-$(eval $(call stage_stamp,second_eco,flow/eco.tcl flow/eco_loop.sh flow/common.tcl $(FLOW_SDC_FILES) $(POST_ROUTE_ECO_ODB) $(FLOW_DIR)/5_3_eco.spef,$(PNR_SETTINGS)))
+$(eval $(call stage_stamp,second_eco,flow/eco.tcl flow/eco_loop.sh flow/clock_slew.tcl flow/clock_trim.tcl flow/common.tcl $(FLOW_SDC_FILES) $(POST_ROUTE_ECO_ODB) $(FLOW_DIR)/5_3_eco.spef,$(PNR_SETTINGS)))
 $(eval $(call stage_stamp,final,flow/final.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SECOND_ECO_ODB),$(FINAL_SETTINGS)))
 
 # Stages
@@ -30,7 +30,8 @@ $(ROUTE_ODB): $(STAMP_DIR)/route.hash
 
 # Repair the last slew, setup and hold misses on extracted parasitics
 # The first round also repairs the routed clock slew (flow/clock_slew.tcl) and
-# trims the routed core_clk skew (flow/clock_trim.tcl).
+# trims the routed core_clk skew (flow/clock_trim.tcl), and the loop's first
+# round does both again on the first round's extraction (ECO_LOOP_CLOCK_TRIM).
 $(POST_ROUTE_ECO_ODB): private export ECO_CLOCK_TRIM := 1
 $(POST_ROUTE_ECO_ODB): private export ECO_INPUT := $(ROUTE_ODB)
 $(POST_ROUTE_ECO_ODB): private export ECO_OUTPUT := $(POST_ROUTE_ECO_ODB)
@@ -49,6 +50,7 @@ $(POST_ROUTE_ECO_ODB): $(STAMP_DIR)/post_route_eco.hash
 # reports/eco_rounds.rpt. ECO_EXTRA_ROUNDS comes from flow/eco.mk.
 $(FLOW_DIR)/5_3_eco.spef: $(POST_ROUTE_ECO_ODB) ;
 
+$(SECOND_ECO_ODB): private export ECO_LOOP_CLOCK_TRIM := 1
 $(SECOND_ECO_ODB): private export ECO_INPUT := $(POST_ROUTE_ECO_ODB)
 $(SECOND_ECO_ODB): private export ECO_SPEF := $(FLOW_DIR)/5_3_eco.spef
 $(SECOND_ECO_ODB): private export ECO_OUTPUT := $(SECOND_ECO_ODB)

@@ -34,7 +34,7 @@ run_loop() {
         cd "$root"
         FLOW_DIR=$flow THREADS=12 ECO_INPUT=$flow/5_4_eco.odb ECO_SPEF=$flow/5_4_eco.spef \
             ECO_OUTPUT=$flow/5_5_eco.odb ECO_SDC="a.sdc b.sdc" ECO_HOLD_SETUP_MARGIN=2 \
-            ECO_EXTRA_ROUNDS=${extra_rounds:-4} STAND_IN_PLAN=$plan \
+            ECO_EXTRA_ROUNDS=${extra_rounds:-4} ECO_LOOP_CLOCK_TRIM=${loop_clock_trim:-0} STAND_IN_PLAN=$plan \
             ECO_ROUND_STAND_IN=$root/tests/eco/stand_in_round.sh flow/eco_loop.sh 5_3_eco 5_4_eco
     ) >"$flow/loop.out" 2>&1
 }
@@ -73,7 +73,7 @@ status=0; run_loop met || status=$?
 check "exit 0" test $status -eq 0
 check "database of round 1" grep -qx "5_5_eco_round1 from 5_4_eco.odb" "$flow/5_5_eco.odb"
 check "spef of round 1" grep -qx "spef of 5_5_eco_round1" "$flow/5_5_eco.spef"
-check "environment passed" grep -q "sdc=a.sdc b.sdc margin=2 threads=12" "$flow/logs/5_5_eco_round1.log"
+check "environment passed" grep -q "sdc=a.sdc b.sdc margin=2 threads=12 clock_trim=0" "$flow/logs/5_5_eco_round1.log"
 check "table row 5_3_eco" grep -Eq '^1 +5_3_eco +-6.0 +1.7 +8.9 +4/0 +667 +204 +33 +1851 +0$' "$flow/reports/eco_rounds.rpt"
 check "table row 5_4_eco" grep -Eq '^2 +5_4_eco +2.2 +3.1 +8.9 +0/0 +51 +10 +0 +117 +0$' "$flow/reports/eco_rounds.rpt"
 check "table row round 1" grep -Eq '^3 +5_5_eco_round1 +1.2 ' "$flow/reports/eco_rounds.rpt"
@@ -90,6 +90,22 @@ check "round 2 reads round 1's spef" grep -q "spef=5_5_eco_round1.spef" "$flow/l
 check "round 1 kept" test -f "$flow/reports/5_5_eco_round1_summary.rpt" -a -f "$flow/logs/5_5_eco_round1.log"
 check "table row round 1" grep -Eq '^3 +5_5_eco_round1 +-3.0 ' "$flow/reports/eco_rounds.rpt"
 check "table row round 2" grep -Eq '^4 +5_5_eco_round2 +1.2 ' "$flow/reports/eco_rounds.rpt"
+finish
+
+# Clock trim in the first round only
+start_case clock_trim_first "miss met"
+status=0; loop_clock_trim=1 run_loop "miss met" || status=$?
+check "exit 0" test $status -eq 0
+check "round 1 trims" grep -q "clock_trim=1" "$flow/logs/5_5_eco_round1.log"
+check "round 2 does not" grep -q "clock_trim=0" "$flow/logs/5_5_eco_round2.log"
+finish
+
+# A clock trim setting that is not 0 or 1
+start_case clock_trim_bad "met"
+status=0; loop_clock_trim=yes run_loop "met" || status=$?
+check "exit 1" test $status -eq 1
+check "setting named" grep -q "ECO_LOOP_CLOCK_TRIM is 'yes', not 0 or 1" "$flow/loop.out"
+check "no round run" test ! -e "$flow/logs/5_5_eco_round1.log"
 finish
 
 # Met by a round that changes nothing

@@ -21,7 +21,7 @@ report_dir=$FLOW_DIR/reports
 mkdir -p "$report_dir" "$(dirname "$log")"
 
 echo "stand-in: $stage $outcome input=$(basename "$ECO_INPUT") spef=$(basename "$ECO_SPEF")" \
-    "sdc=$ECO_SDC margin=${ECO_HOLD_SETUP_MARGIN:-} threads=${THREADS:-}" | tee "$log"
+    "sdc=$ECO_SDC margin=${ECO_HOLD_SETUP_MARGIN:-} threads=${THREADS:-} clock_trim=${ECO_CLOCK_TRIM:-unset}" | tee "$log"
 
 # Write a report with two setup paths, the worse one second, and a hold path
 write_report() {
