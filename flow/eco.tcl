@@ -113,6 +113,26 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $start_cells] instances at the start"
 
+# Keep every instance's signal connections
+# Repair's pin swaps change neither master nor place, so a round that only
+# swapped pins was taken for one that changed nothing and left its input as
+# its result (the ECO revision's second loop round of run 19, which had
+# brought setup from -2.5 to +3.2 ps by two swaps).
+proc pin_nets {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend pins [[$iterm getMTerm] getName]=[$net getName]
+        }
+    }
+    return $pins
+}
+set start_pins [dict create]
+foreach inst [$block getInsts] {
+    dict set start_pins [$inst getName] [pin_nets $inst]
+}
+
 # Extract the input in a session of its own
 # extract_parasitics drops the router's patches from the wires in memory
 # (all 214,576 of run 08's routed database), and a detailed route after it
@@ -293,12 +313,15 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
     -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
 step_done "repair_timing"
 
-# Find new, resized and moved instances
+# Find new, resized, moved and reconnected instances
+# An instance of the start with its master but a pin on another net is
+# reconnected: a pin swap, or a load of a new buffer or of a removed one.
 proc count_changes {} {
-    global block start_cells
+    global block start_cells start_pins
     set added {}
     set resized {}
     set moved {}
+    set reconnected {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $start_cells $name]} {
@@ -308,27 +331,30 @@ proc count_changes {} {
         lassign [dict get $start_cells $name] master location orient
         if {$master ne [[$inst getMaster] getName]} {
             lappend resized $inst
+        } elseif {[pin_nets $inst] ne [dict get $start_pins $name]} {
+            lappend reconnected $inst
         }
         if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
             lappend moved $inst
         }
     }
     set removed [expr {[dict size $start_cells] - ([llength [$block getInsts]] - [llength $added])}]
-    return [list $added $resized $moved $removed]
+    return [list $added $resized $moved $removed $reconnected]
 }
 
-lassign [count_changes] added resized moved removed
-puts "eco: after repair, [llength $added] instances added, [llength $resized] resized, [llength $moved] moved, $removed removed"
+lassign [count_changes] added resized moved removed reconnected
+puts "eco: after repair, [llength $added] instances added, [llength $resized] resized, [llength $moved] moved,\
+    $removed removed, [llength $reconnected] reconnected"
 
 # Write the end figures, one key and value a line
-proc write_figures {figures added resized moved removed nets markers} {
+proc write_figures {figures added resized moved removed reconnected nets markers} {
     global report_dir stage
     set channel [open $report_dir/${stage}_figures.txt w]
     foreach key {setup_wns_ss hold_wns_ff hold_wns_ss slew_pins_ss slew_pins_ff} value $figures {
         puts $channel "$key $value"
     }
-    foreach key {added resized moved removed nets_rerouted drc_markers} \
-        value [list $added $resized $moved $removed $nets $markers] {
+    foreach key {added resized moved removed reconnected nets_rerouted drc_markers} \
+        value [list $added $resized $moved $removed $reconnected $nets $markers] {
         puts $channel "$key $value"
     }
     close $channel
@@ -337,7 +363,7 @@ proc write_figures {figures added resized moved removed nets markers} {
 # Leave the database as it came when nothing changed
 # The copy is dated now, because make would otherwise find it older than the
 # stage's stamp and run the stage again.
-if {![llength $added] && ![llength $resized] && ![llength $moved] && !$removed} {
+if {![llength $added] && ![llength $resized] && ![llength $moved] && !$removed && ![llength $reconnected]} {
     file copy -force $eco_input $eco_output
     file mtime $eco_output [clock seconds]
     file copy -force $start_spef $flow_dir/$stage.spef
@@ -346,7 +372,7 @@ if {![llength $added] && ![llength $resized] && ![llength $moved] && !$removed} 
     puts $channel "no repair needed, output equal to the input"
     close $channel
     # The output is the input, so its end figures are those of the start
-    write_figures $start_figures 0 0 0 0 0 -
+    write_figures $start_figures 0 0 0 0 0 0 -
     step_done "eco stage"
     exit
 }
@@ -374,9 +400,9 @@ check_placement -verbose -report_file_name $report_dir/${stage}_check.rpt
 step_done "legalization"
 
 # Unroute every net whose pins changed or moved
-lassign [count_changes] added resized moved removed
+lassign [count_changes] added resized moved removed reconnected
 set touched_nets [dict create]
-foreach inst [concat $added $resized $moved] {
+foreach inst [concat $added $resized $moved $reconnected] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -520,10 +546,11 @@ foreach label {added resized moved} list [list $added $resized $moved] {
     puts $channel [format "%-34s %12d %11.2f%%" "instances $label" [llength $list] [expr {100.0 * [llength $list] / $base_count}]]
 }
 puts $channel [format "%-34s %12d" "instances removed" $removed]
+puts $channel [format "%-34s %12d" "instances reconnected" [llength $reconnected]]
 puts $channel [format "%-34s %12d" "nets rerouted" [dict size $touched_nets]]
 puts $channel [format "%-34s %12d" "detailed route DRC markers" $markers]
 close $channel
 write_figures $end_figures [llength $added] [llength $resized] [llength $moved] $removed \
-    [dict size $touched_nets] $markers
+    [llength $reconnected] [dict size $touched_nets] $markers
 puts [exec cat $report_dir/${stage}_summary.rpt]
 step_done "eco stage"

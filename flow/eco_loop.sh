@@ -79,7 +79,7 @@ check_figures() {
     for key in setup_wns_ss hold_wns_ff hold_wns_ss; do
         [[ ${figures[$key]:-} =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || return 1
     done
-    for key in slew_pins_ss slew_pins_ff added resized moved removed; do
+    for key in slew_pins_ss slew_pins_ff added resized moved removed ${figures[reconnected]+reconnected}; do
         [[ ${figures[$key]:-} =~ ^[0-9]+$ ]] || return 1
     done
 }
@@ -174,7 +174,8 @@ for ((round = 1; round <= last_round; round++)); do
     check_figures || stop "$stage has figures that are not numbers, see $report_dir/${stage}_figures.txt"
     [[ -f $flow_dir/$stage.odb && -f $flow_dir/$stage.spef ]] || stop "$stage wrote no database or SPEF, see $log"
     missed=$(misses)
-    changes=$((figures[added] + figures[resized] + figures[moved] + figures[removed]))
+    # Figures of rounds before the reconnected count have none
+    changes=$((figures[added] + figures[resized] + figures[moved] + figures[removed] + ${figures[reconnected]:-0}))
     echo "eco-loop: $stage: setup ${figures[setup_wns_ss]} ps at SS, hold ${figures[hold_wns_ff]} ps at FF" \
         "and ${figures[hold_wns_ss]} ps at SS, ${figures[slew_pins_ss]} and ${figures[slew_pins_ff]} pins over" \
         "the slew limit at SS and FF, ${figures[added]} added, ${figures[resized]} resized, ${figures[moved]} moved"

@@ -108,6 +108,13 @@ check "setting named" grep -q "ECO_LOOP_CLOCK_TRIM is 'yes', not 0 or 1" "$flow/
 check "no round run" test ! -e "$flow/logs/5_5_eco_round1.log"
 finish
 
+# A round that only reconnected pins changed something, so another follows
+start_case swap_then_met "swap met"
+status=0; run_loop "swap met" || status=$?
+check "exit 0" test $status -eq 0
+check "database of round 2" grep -qx "5_5_eco_round2 from 5_5_eco_round1.odb" "$flow/5_5_eco.odb"
+finish
+
 # Met by a round that changes nothing
 start_case met_unchanged "clean"
 status=0; run_loop clean || status=$?

@@ -57,7 +57,8 @@ REPORT
 write_figures() {
     printf '%s\n' "setup_wns_ss $1" "hold_wns_ff ${hold_fast:-3.1}" "hold_wns_ss 9.0" "slew_pins_ss ${slew_slow:-0}" \
         "slew_pins_ff 0" \
-        "added $2" "resized 0" "moved 0" "removed 0" "nets_rerouted $3" "drc_markers $4" \
+        "added $2" "resized 0" "moved 0" "removed 0" ${reconnected:+"reconnected $reconnected"} \
+        "nets_rerouted $3" "drc_markers $4" \
         >"$report_dir/${stage}_figures.txt"
 }
 
@@ -74,6 +75,15 @@ case $outcome in
         echo "spef of $stage" >"$FLOW_DIR/$stage.spef"
         echo "summary of $stage" >"$report_dir/${stage}_summary.rpt"
         write_figures "$setup" 6 10 0
+        ;;
+    swap)
+        # Only pins swapped: nothing added, resized or moved, setup still missed
+        reconnected=2
+        write_report -1.0 "$report_dir/${stage}_end.rpt"
+        echo "$stage from $(basename "$ECO_INPUT")" >"$ECO_OUTPUT"
+        echo "spef of $stage" >"$FLOW_DIR/$stage.spef"
+        echo "summary of $stage" >"$report_dir/${stage}_summary.rpt"
+        write_figures -1.0 0 4 0
         ;;
     clean|stuck)
         [[ $outcome == clean ]] && setup=2.2 || setup=-3.0
