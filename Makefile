@@ -103,14 +103,18 @@ units:
 	tests/unit/run_front.sh
 	tests/unit/run_back.sh
 
+# The post-route loop's control, with a stand-in for each round (seconds)
+loop-test:
+	tests/eco/run_loop_test.sh
+
 # Continuous integration: the unit benches, the testbench with coverage and
 # mutants, then the flow through placement with its checks
-ci: units function check check-fault early
+ci: units loop-test function check check-fault early
 
 clean:
 	rm -rf $(FLOW_DIR)
 
-.PHONY: synth check check-fault early units function ci clean
+.PHONY: synth check check-fault early units loop-test function ci clean
 
 # Shift a pattern through every scan chain of the placed netlist
 scan-sim: $(PLACED_ODB)
