@@ -193,3 +193,15 @@ macro's timing rest on its typical-only view and are estimates.
      - base 48.53 mW on the workload (estimate), ``core_clk`` skew 48.8 ps
        at SS, clock slew 51.0 ps at TT; ECO revision 1,444 added or
        resized (0.99%), 72 moved (0.05%)
+   * - 19 clock trim trial, from run 18's routed base
+     - a1a2b9d with bb746cf and 8f18f2f
+     - base: post-route rounds and final stage, own checks; ECO revision:
+       loop rounds, not met
+     - base +2.2 (extracted); ECO -5.1 after its third loop round
+       (extracted)
+     - not measured
+     - base +3.1 at FF, ECO +3.0 at FF (extracted)
+     - 0
+     - 0 markers after each round's detailed route
+     - base ``core_clk`` skew 43.4 ps at SS and 32.6 at FF (own check, run
+       18: 48.8 and 34.1); ECO revision 42.5 ps at SS on ``5_4_eco``
