@@ -116,8 +116,9 @@ extraction)::
     3     5_5_eco_round1          -2.5       3.0      11.8      20        2      1           16        37
     4     5_5_eco_round2          -6.7       3.0      11.8       0        0      0            2         8
     5     5_5_eco_round3          -5.1       3.0      11.8       0        0      0            1         3
+    6     5_5_eco_round4          -5.9       3.0      11.8       0        0      0            2         -
 
-In rounds 2 and 3 repair found only pin swaps, which took the worst path
+In rounds 2 to 4 repair found only pin swaps, which took the worst path
 (``cfg_tolerance[29]_reg`` to ``u_lane3.pay_data[1]_reg``) to +3.2 ps on
 estimated wires for the nets that they change; routed, each round ended
 below its start, with ``u_lane2.u_fifo.entries`` to
@@ -125,7 +126,8 @@ below its start, with ``u_lane2.u_fifo.entries`` to
 give what their estimates promise, so the loop does not converge this way:
 the next change has to repair setup on these paths with margin for the
 routing (a setup margin for the last rounds, or no pin swaps there), not
-rely on more rounds. The fourth round was running when this record was written.
+rely on more rounds. The fifth round was stopped, since the loop was not
+converging and each round takes about 18 minutes.
 
 The ECO revision's skew after its last rounds, its own checks and its
 sign-off were therefore not reached in this trial.

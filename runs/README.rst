@@ -197,8 +197,8 @@ macro's timing rest on its typical-only view and are estimates.
      - a1a2b9d with bb746cf and 8f18f2f
      - base: post-route rounds and final stage, own checks; ECO revision:
        loop rounds, not met
-     - base +2.2 (extracted); ECO -5.1 after its third loop round
-       (extracted)
+     - base +2.2 (extracted); ECO -5.9 after its fourth loop round
+       (extracted), stopped
      - not measured
      - base +3.1 at FF, ECO +3.0 at FF (extracted)
      - 0
