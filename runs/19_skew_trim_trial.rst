@@ -116,7 +116,7 @@ extraction)::
     3     5_5_eco_round1          -2.5       3.0      11.8      20        2      1           16        37
     4     5_5_eco_round2          -6.7       3.0      11.8       0        0      0            2         8
     5     5_5_eco_round3          -5.1       3.0      11.8       0        0      0            1         3
-    6     5_5_eco_round4          -5.9       3.0      11.8       0        0      0            2         -
+    6     5_5_eco_round4          -5.9       3.0      11.8       0        0      0            2         8
 
 In rounds 2 to 4 repair found only pin swaps, which took the worst path
 (``cfg_tolerance[29]_reg`` to ``u_lane3.pay_data[1]_reg``) to +3.2 ps on
