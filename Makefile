@@ -6,7 +6,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 DESIGN := bettong_fec
-THREADS ?= 8
+# Threads of the base revision's stages
+# Twelve, as the ECO revision's: under make signoff nothing runs beside the
+# base's layout, and its global placement and detailed routes share the
+# threads (run 18 took 2 h 39 min for the base's layout on eight). Results
+# repeat exactly only at the same count, which is therefore in every stamp.
+THREADS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/flow

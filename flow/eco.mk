@@ -156,12 +156,15 @@ eco-own-fault: $(FINAL_ODB) $(ECO_FINAL_ODB) $(ECO_DIR)/6_final.spef
 # base revision's margins under the ECO constraints. The own
 # checks write to a folder of their own, since both revisions' final
 # databases are named 6_final.
+# The sign-off command comes last here and first in the base's part, so that
+# under make signoff each part runs its other checks while the other part's
+# command holds the lock. In run 18 the two commands (41 and 50 minutes in
+# the release runs) and each part's other checks followed one another, and
+# the sign-off parts took about 100 minutes after both layouts.
 signoff-eco: $(ECO_FINAL_ODB)
 	@failed=""; \
 	echo "signoff-eco: full run on $(ECO_FINAL_ODB)"; \
 	mkdir -p build; \
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out build/signoff/eco $(SIGNOFF_ARGS) \
-	    || failed="$$failed signoff"; \
 	FOUR_STATE_DIR=$(ECO_OWN_DIR)/four_state $(MAKE) --no-print-directory own-final OWN_FINAL_DB=$(ECO_FINAL_ODB) \
 	    OWN_NETLIST=$(ECO_DIR)/6_final.v OWN_DIR=$(ECO_OWN_DIR) || failed="$$failed own-final"; \
 	$(MAKE) --no-print-directory eco-own || failed="$$failed eco-own"; \
@@ -169,6 +172,8 @@ signoff-eco: $(ECO_FINAL_ODB)
 	SCAN_SIM_DIR=build/scan/eco tests/scan/run_scan_sim.sh $(ECO_FINAL_ODB) $(REPORT_DIR)/4_place_scan_chains.rpt \
 	    || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory handoff-eco eco-image || failed="$$failed handoff"; \
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out build/signoff/eco $(SIGNOFF_ARGS) \
+	    || failed="$$failed signoff"; \
 	if [[ -n $$failed ]]; then echo "signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "signoff-eco: every part passed"
 

@@ -281,8 +281,33 @@ puts "eco: [dict size $clock_resized] clock drivers resized"
 
 # Repair setup, then hold
 # Repair stops short of removing buffers, so that no start instance is lost.
+# The setup margin is 2 ps unless the stage gives ECO_SETUP_MARGIN:
+# flow/eco_loop.sh raises it in its later rounds by what the earlier round
+# lost between its estimate and its routed extraction. ECO_SKIP_PIN_SWAP=1
+# leaves pin swaps out: in the ECO revision's loop of run 19, three rounds
+# in a row found only pin swaps, each taking the worst path to +3.2 ps on
+# estimates, and each ended routed at -5.1 to -6.7 ps, below its start.
+# A swapped pin's nets lose their extracted wires to a Steiner estimate, so
+# a swap is judged against a wire that the router does not build.
 set setup_margin 2
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+    if {![string is double -strict $setup_margin] || $setup_margin < 0} {
+        utl::error FLW 43 "eco: ECO_SETUP_MARGIN is '$setup_margin', not a slack in ps"
+    }
+}
 set setup_args [list -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100]
+set skip_pin_swap 0
+if {[info exists ::env(ECO_SKIP_PIN_SWAP)]} {
+    set skip_pin_swap $::env(ECO_SKIP_PIN_SWAP)
+    if {$skip_pin_swap ni {0 1}} {
+        utl::error FLW 44 "eco: ECO_SKIP_PIN_SWAP is '$skip_pin_swap', not 0 or 1"
+    }
+}
+if {$skip_pin_swap} {
+    lappend setup_args -skip_pin_swap
+}
+puts "eco: setup repair with a margin of $setup_margin ps[expr {$skip_pin_swap ? ", without pin swaps" : ""}]"
 
 # Retry setup repair without rebuffering after RSZ-0074
 # The rebuffer move builds a net's tree from its global route, and on a net
@@ -305,13 +330,24 @@ set hold_buffer_percent 3
 # slack, which ended at -1.5 ps once routed. ECO_HOLD_SETUP_MARGIN keeps that
 # much setup slack on every path that gets a hold buffer. Without it, hold
 # repair may use all the setup slack, as in the base revision's rounds.
+# Where the stage gives it and the round's setup margin is larger, hold
+# repair keeps the larger one, so that it does not take back what setup
+# repair made for the routing.
 set hold_setup_margin 0
 if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)]} {
     set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+    if {$hold_setup_margin > 0 && $setup_margin > $hold_setup_margin} {
+        set hold_setup_margin $setup_margin
+    }
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
     -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
 step_done "repair_timing"
+
+# Worst setup slack at SS on the repaired estimate, before routing
+# The next loop round compares it with this round's routed extraction.
+set setup_estimated [scene_slack max slow]
+puts "eco: after repair, setup WNS $setup_estimated ps at SS on estimated wires"
 
 # Find new, resized, moved and reconnected instances
 # An instance of the start with its master but a pin on another net is
@@ -348,11 +384,13 @@ puts "eco: after repair, [llength $added] instances added, [llength $resized] re
 
 # Write the end figures, one key and value a line
 proc write_figures {figures added resized moved removed reconnected nets markers} {
-    global report_dir stage
+    global report_dir stage setup_margin setup_estimated
     set channel [open $report_dir/${stage}_figures.txt w]
     foreach key {setup_wns_ss hold_wns_ff hold_wns_ss slew_pins_ss slew_pins_ff} value $figures {
         puts $channel "$key $value"
     }
+    puts $channel "setup_margin $setup_margin"
+    puts $channel "setup_estimated_ss $setup_estimated"
     foreach key {added resized moved removed reconnected nets_rerouted drc_markers} \
         value [list $added $resized $moved $removed $reconnected $nets $markers] {
         puts $channel "$key $value"
@@ -545,6 +583,8 @@ foreach label {"setup WNS at SS (ps)" "hold WNS at FF (ps)" "hold WNS at SS (ps)
 foreach label {added resized moved} list [list $added $resized $moved] {
     puts $channel [format "%-34s %12d %11.2f%%" "instances $label" [llength $list] [expr {100.0 * [llength $list] / $base_count}]]
 }
+puts $channel [format "%-34s %12s" "setup margin of repair (ps)" $setup_margin]
+puts $channel [format "%-34s %12s" "estimated setup WNS at SS (ps)" $setup_estimated]
 puts $channel [format "%-34s %12d" "instances removed" $removed]
 puts $channel [format "%-34s %12d" "instances reconnected" [llength $reconnected]]
 puts $channel [format "%-34s %12d" "nets rerouted" [dict size $touched_nets]]

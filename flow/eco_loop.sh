@@ -17,6 +17,19 @@ loop_clock_trim=${ECO_LOOP_CLOCK_TRIM:-0}
 [[ $loop_clock_trim == 0 || $loop_clock_trim == 1 ]] || { echo "eco-loop: ECO_LOOP_CLOCK_TRIM is '$loop_clock_trim', not 0 or 1"; exit 1; }
 earlier_stages=("$@")
 
+# Setup margin of each round's repair
+# The first round repairs setup to 2 ps on estimated wires, as the rounds
+# before the loop do. Each later round takes the larger of the last round's
+# margin and 2 ps more than the slack that the last round lost between its
+# estimate after repair and its routed extraction, up to 10 ps, five times
+# the first: in run 19 the ECO revision's first loop round was repaired to
+# +2 ps and routed at -2.5 ps, so its second round would repair to 6.5 ps.
+# The margin never falls, so that a round does not give back the slack that
+# the round before it bought for the routing. Every loop round leaves pin
+# swaps out (ECO_SKIP_PIN_SWAP in flow/eco.tcl, which gives the reason).
+first_margin=2
+max_margin=10
+
 # Take a stand-in for OpenROAD from ECO_ROUND_STAND_IN, which only tests/eco/run_loop_test.sh sets
 openroad=${ECO_ROUND_STAND_IN:-${OPENROAD:-openroad}}
 
@@ -82,6 +95,20 @@ check_figures() {
     for key in slew_pins_ss slew_pins_ff added resized moved removed ${figures[reconnected]+reconnected}; do
         [[ ${figures[$key]:-} =~ ^[0-9]+$ ]] || return 1
     done
+    for key in ${figures[setup_margin]+setup_margin} ${figures[setup_estimated_ss]+setup_estimated_ss}; do
+        [[ ${figures[$key]} =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || return 1
+    done
+}
+
+# The next round's margin from a round's margin, estimate and routed slack
+next_margin() {
+    awk -v margin="$1" -v estimated="$2" -v routed="$3" -v least="$first_margin" -v most="$max_margin" '
+        BEGIN {
+            next_margin = estimated - routed + least
+            if (next_margin < margin) next_margin = margin
+            if (next_margin > most) next_margin = most
+            printf "%.1f\n", next_margin
+        }'
 }
 
 # List the figures that miss, empty when all are met
@@ -121,17 +148,18 @@ write_table() {
     {
         echo "ECO rounds in $flow_dir, end figures on extracted parasitics"
         echo
-        printf "%-5s %-18s %9s %9s %9s %10s %7s %8s %6s %9s %8s\n" round stage "setup SS" "hold FF" "hold SS" \
-            "slew SS/FF" added resized moved rerouted markers
-        printf "%-5s %-18s %9s %9s %9s %10s\n" "" "" "(ps)" "(ps)" "(ps)" "(pins)"
+        printf "%-5s %-18s %9s %9s %9s %10s %7s %8s %6s %9s %8s %7s %9s\n" round stage "setup SS" "hold FF" "hold SS" \
+            "slew SS/FF" added resized moved rerouted markers margin "estimated"
+        printf "%-5s %-18s %9s %9s %9s %10s %7s %8s %6s %9s %8s %7s %9s\n" "" "" "(ps)" "(ps)" "(ps)" "(pins)" \
+            "" "" "" "" "" "(ps)" "setup SS"
         for stage in "${earlier_stages[@]}" "${stages[@]}"; do
             number=$((number + 1))
             read_figures "$stage" || read_summary "$stage" || figures=()
-            printf "%-5s %-18s %9s %9s %9s %10s %7s %8s %6s %9s %8s\n" "$number" "$stage" \
+            printf "%-5s %-18s %9s %9s %9s %10s %7s %8s %6s %9s %8s %7s %9s\n" "$number" "$stage" \
                 "${figures[setup_wns_ss]:--}" "${figures[hold_wns_ff]:--}" "${figures[hold_wns_ss]:--}" \
                 "${figures[slew_pins_ss]:--}/${figures[slew_pins_ff]:--}" "${figures[added]:--}" \
                 "${figures[resized]:--}" "${figures[moved]:--}" "${figures[nets_rerouted]:--}" \
-                "${figures[drc_markers]:--}"
+                "${figures[drc_markers]:--}" "${figures[setup_margin]:--}" "${figures[setup_estimated_ss]:--}"
         done
         echo
         echo "$result"
@@ -152,6 +180,7 @@ mkdir -p "$log_dir" "$report_dir"
 input=$ECO_INPUT
 spef=$ECO_SPEF
 last_round=$((extra_rounds + 1))
+margin=$first_margin
 echo "eco-loop: up to $last_round rounds from $input"
 
 for ((round = 1; round <= last_round; round++)); do
@@ -164,14 +193,17 @@ for ((round = 1; round <= last_round; round++)); do
     start=$(date +%s)
     clock_trim=0
     ((round > 1)) || clock_trim=$loop_clock_trim
+    echo "$stage: setup margin $margin ps, no pin swaps"
     ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$flow_dir/$stage.odb ECO_CLOCK_TRIM=$clock_trim \
-        "$openroad" -no_init -no_splash -exit -threads "$THREADS" -log "$log" "$root/flow/eco.tcl" \
+        ECO_SETUP_MARGIN=$margin ECO_SKIP_PIN_SWAP=1 "$openroad" -no_init -no_splash -exit -threads "$THREADS" -log "$log" "$root/flow/eco.tcl" \
         || stop "$stage failed, see $log"
     echo "$stage: $(( $(date +%s) - start )) s" | tee -a "$log"
 
     # Check the round's end figures
     read_figures "$stage" || stop "$stage wrote no figures, see $log"
     check_figures || stop "$stage has figures that are not numbers, see $report_dir/${stage}_figures.txt"
+    [[ -n ${figures[setup_estimated_ss]:-} && ${figures[setup_margin]:-} == "$margin" ]] \
+        || stop "$stage wrote no estimated setup slack or not its margin of $margin ps, see $report_dir/${stage}_figures.txt"
     [[ -f $flow_dir/$stage.odb && -f $flow_dir/$stage.spef ]] || stop "$stage wrote no database or SPEF, see $log"
     missed=$(misses)
     # Figures of rounds before the reconnected count have none
@@ -199,7 +231,9 @@ for ((round = 1; round <= last_round; round++)); do
     ((round < last_round)) \
         || stop "$stage is the last of $last_round rounds and misses $missed; $(worst_setup_path "$report"), see $report"
 
-    result="$stage misses $missed, round $((round + 1)) follows"
+    margin=$(next_margin "$margin" "${figures[setup_estimated_ss]}" "${figures[setup_wns_ss]}")
+    result="$stage misses $missed, round $((round + 1)) follows with a setup margin of $margin ps"
+    echo "eco-loop: $result"
     write_table
     input=$flow_dir/$stage.odb
     spef=$flow_dir/$stage.spef

@@ -73,10 +73,10 @@ status=0; run_loop met || status=$?
 check "exit 0" test $status -eq 0
 check "database of round 1" grep -qx "5_5_eco_round1 from 5_4_eco.odb" "$flow/5_5_eco.odb"
 check "spef of round 1" grep -qx "spef of 5_5_eco_round1" "$flow/5_5_eco.spef"
-check "environment passed" grep -q "sdc=a.sdc b.sdc margin=2 threads=12 clock_trim=0" "$flow/logs/5_5_eco_round1.log"
-check "table row 5_3_eco" grep -Eq '^1 +5_3_eco +-6.0 +1.7 +8.9 +4/0 +667 +204 +33 +1851 +0$' "$flow/reports/eco_rounds.rpt"
-check "table row 5_4_eco" grep -Eq '^2 +5_4_eco +2.2 +3.1 +8.9 +0/0 +51 +10 +0 +117 +0$' "$flow/reports/eco_rounds.rpt"
-check "table row round 1" grep -Eq '^3 +5_5_eco_round1 +1.2 ' "$flow/reports/eco_rounds.rpt"
+check "environment passed" grep -q "sdc=a.sdc b.sdc margin=2 threads=12 clock_trim=0 setup_margin=2 skip_pin_swap=1" "$flow/logs/5_5_eco_round1.log"
+check "table row 5_3_eco" grep -Eq '^1 +5_3_eco +-6.0 +1.7 +8.9 +4/0 +667 +204 +33 +1851 +0 +- +-$' "$flow/reports/eco_rounds.rpt"
+check "table row 5_4_eco" grep -Eq '^2 +5_4_eco +2.2 +3.1 +8.9 +0/0 +51 +10 +0 +117 +0 +- +-$' "$flow/reports/eco_rounds.rpt"
+check "table row round 1" grep -Eq '^3 +5_5_eco_round1 +1.2 .* +2 +3.0$' "$flow/reports/eco_rounds.rpt"
 check "table result" grep -q "met after 5_5_eco_round1" "$flow/reports/eco_rounds.rpt"
 finish
 
@@ -90,6 +90,33 @@ check "round 2 reads round 1's spef" grep -q "spef=5_5_eco_round1.spef" "$flow/l
 check "round 1 kept" test -f "$flow/reports/5_5_eco_round1_summary.rpt" -a -f "$flow/logs/5_5_eco_round1.log"
 check "table row round 1" grep -Eq '^3 +5_5_eco_round1 +-3.0 ' "$flow/reports/eco_rounds.rpt"
 check "table row round 2" grep -Eq '^4 +5_5_eco_round2 +1.2 ' "$flow/reports/eco_rounds.rpt"
+finish
+
+# The margin rises by what a round lost to the routing, and never falls
+# Round 1 repairs to 2 ps and routes 5.0 ps below its estimate, so round 2
+# repairs to 7.0 ps; round 2 loses 5.0 ps again, and round 3 keeps 7.0.
+start_case margin_rises "miss miss met"
+status=0; run_loop "miss miss met" || status=$?
+check "exit 0" test $status -eq 0
+check "round 1 margin 2" grep -q "setup_margin=2 skip_pin_swap=1" "$flow/logs/5_5_eco_round1.log"
+check "round 2 margin 7.0" grep -q "setup_margin=7.0 skip_pin_swap=1" "$flow/logs/5_5_eco_round2.log"
+check "round 3 margin 7.0" grep -q "setup_margin=7.0 skip_pin_swap=1" "$flow/logs/5_5_eco_round3.log"
+check "table row round 2" grep -Eq '^4 +5_5_eco_round2 +-3.0 .* +7.0 +2.0$' "$flow/reports/eco_rounds.rpt"
+finish
+
+# A round that loses more than the cap leaves the next at 10 ps
+start_case margin_cap "far met"
+status=0; run_loop "far met" || status=$?
+check "exit 0" test $status -eq 0
+check "round 2 margin 10.0" grep -q "setup_margin=10.0 " "$flow/logs/5_5_eco_round2.log"
+finish
+
+# A round without its estimate stops the loop
+start_case no_estimate "noestimate met"
+status=0; run_loop "noestimate met" || status=$?
+check "exit 1" test $status -eq 1
+check "failure named" grep -q "5_5_eco_round1 wrote no estimated setup slack or not its margin of 2 ps" "$flow/loop.out"
+check "no round 2" test ! -e "$flow/logs/5_5_eco_round2.log"
 finish
 
 # Clock trim in the first round only
@@ -120,7 +147,7 @@ start_case met_unchanged "clean"
 status=0; run_loop clean || status=$?
 check "exit 0" test $status -eq 0
 check "database copied" grep -qx "5_4_eco database" "$flow/5_5_eco.odb"
-check "table row round 1" grep -Eq '^3 +5_5_eco_round1 +2.2 +3.1 +9.0 +0/0 +0 +0 +0 +0 +-$' "$flow/reports/eco_rounds.rpt"
+check "table row round 1" grep -Eq '^3 +5_5_eco_round1 +2.2 +3.1 +9.0 +0/0 +0 +0 +0 +0 +- +2 +2.2$' "$flow/reports/eco_rounds.rpt"
 finish
 
 # Unmet and nothing changed, with a stale result and round left from an earlier build

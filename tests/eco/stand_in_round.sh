@@ -21,7 +21,8 @@ report_dir=$FLOW_DIR/reports
 mkdir -p "$report_dir" "$(dirname "$log")"
 
 echo "stand-in: $stage $outcome input=$(basename "$ECO_INPUT") spef=$(basename "$ECO_SPEF")" \
-    "sdc=$ECO_SDC margin=${ECO_HOLD_SETUP_MARGIN:-} threads=${THREADS:-} clock_trim=${ECO_CLOCK_TRIM:-unset}" | tee "$log"
+    "sdc=$ECO_SDC margin=${ECO_HOLD_SETUP_MARGIN:-} threads=${THREADS:-} clock_trim=${ECO_CLOCK_TRIM:-unset}" \
+    "setup_margin=${ECO_SETUP_MARGIN:-unset} skip_pin_swap=${ECO_SKIP_PIN_SWAP:-unset}" | tee "$log"
 
 # Write a report with two setup paths, the worse one second, and a hold path
 write_report() {
@@ -60,12 +61,23 @@ write_figures() {
         "added $2" "resized 0" "moved 0" "removed 0" ${reconnected:+"reconnected $reconnected"} \
         "nets_rerouted $3" "drc_markers $4" \
         >"$report_dir/${stage}_figures.txt"
+    # The margin as given and the slack on estimated wires after repair, unless the plan leaves them out
+    if [[ -n ${estimated:-} ]]; then
+        printf '%s\n' "setup_margin ${ECO_SETUP_MARGIN:-2}" "setup_estimated_ss $estimated" \
+            >>"$report_dir/${stage}_figures.txt"
+    fi
 }
 
 write_report -3.0 "$report_dir/${stage}_start.rpt"
 case $outcome in
-    met|miss|hold)
-        [[ $outcome == miss ]] && setup=-3.0 || setup=1.2
+    met|miss|hold|far|noestimate)
+        # A miss loses 5.0 ps from its estimate, a far miss 13.0 ps
+        case $outcome in
+            miss) setup=-3.0 estimated=2.0 ;;
+            far) setup=-9.0 estimated=4.0 ;;
+            noestimate) setup=-3.0 estimated="" ;;
+            *) setup=1.2 estimated=3.0 ;;
+        esac
         if [[ $outcome == hold ]]; then
             hold_fast=-0.0
             slew_slow=2
@@ -79,6 +91,7 @@ case $outcome in
     swap)
         # Only pins swapped: nothing added, resized or moved, setup still missed
         reconnected=2
+        estimated=3.2
         write_report -1.0 "$report_dir/${stage}_end.rpt"
         echo "$stage from $(basename "$ECO_INPUT")" >"$ECO_OUTPUT"
         echo "spef of $stage" >"$FLOW_DIR/$stage.spef"
@@ -87,6 +100,7 @@ case $outcome in
         ;;
     clean|stuck)
         [[ $outcome == clean ]] && setup=2.2 || setup=-3.0
+        estimated=$setup
         cp "$ECO_INPUT" "$ECO_OUTPUT"
         cp "$ECO_SPEF" "$FLOW_DIR/$stage.spef"
         echo "no repair needed, output equal to the input" >"$report_dir/${stage}_summary.rpt"
