@@ -205,3 +205,15 @@ macro's timing rest on its typical-only view and are estimates.
      - 0 markers after each round's detailed route
      - base ``core_clk`` skew 43.4 ps at SS and 32.6 at FF (own check, run
        18: 48.8 and 34.1); ECO revision 42.5 ps at SS on ``5_4_eco``
+   * - 20 ``make signoff SIGNOFF_ARGS=--record`` from an empty build
+       folder, stopped in its sign-off parts by the session's length
+     - d332d6d
+     - both revisions: layouts, final stages; ECO revision's own checks
+       and ECO bounds
+     - base +6.4, ECO +9.3 (extracted)
+     - not measured
+     - base +2.9 at FF, ECO +3.0 at FF (extracted)
+     - 0
+     - 0 markers after the last round's detailed route of each revision
+     - ``core_clk`` skew 40.7 ps at SS and 31.2 at FF (base), 41.0 and
+       27.7 (ECO revision), own check
