@@ -54,6 +54,7 @@ module burst_ctrl (
 
     state_t      state;
     logic [19:0] window_position;
+    logic [7:0]  window_tolerance;
     logic        word_pending;
     logic        usable;
     logic        serving;
@@ -78,13 +79,17 @@ module burst_ctrl (
     // The offset is registered and compared in the next cycle. When a search
     // ends, the count has moved one word past the searched word, so that
     // word lies in the window when the offset is 1 to 2 x TOLERANCE + 1.
+    // The comparison uses the TOLERANCE that the offset was formed with,
+    // because a write during a hunt would otherwise judge an old offset
+    // against the new window.
     always_ff @(posedge clk) begin
-        window_position <= word_count - head_target + {12'd0, cfg_tolerance};
+        window_position  <= word_count - head_target + {12'd0, cfg_tolerance};
+        window_tolerance <= cfg_tolerance;
     end
 
-    assign in_window         = window_position <= {11'd0, cfg_tolerance, 1'b0};
+    assign in_window         = window_position <= {11'd0, window_tolerance, 1'b0};
     assign passed            = !in_window && !window_position[19];
-    assign decided_in_window = window_position != 20'd0 && window_position <= {11'd0, cfg_tolerance, 1'b1};
+    assign decided_in_window = window_position != 20'd0 && window_position <= {11'd0, window_tolerance, 1'b1};
 
     // Serve the head only while it is settled
     // The head changes in the cycle after head_pop, so it is not used while

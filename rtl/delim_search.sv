@@ -64,10 +64,23 @@ module delim_search (
         end
     end
 
+    // Hold the settings for both halves of the word
+    // A DELIMITER or THRESHOLD write between the two halves would otherwise
+    // judge one word against two patterns.
+    logic [31:0] word_pattern;
+    logic [3:0]  word_threshold;
+
+    always_ff @(posedge search_clk) begin
+        if (word_valid) begin
+            word_pattern   <= cfg_pattern;
+            word_threshold <= cfg_threshold;
+        end
+    end
+
     // Compare each window with the pattern
     always_comb begin
         for (int j = 1; j <= 16; j++) begin
-            hits[j - 1] = within_threshold(search_bits[47 - j -: 32] ^ cfg_pattern, cfg_threshold);
+            hits[j - 1] = within_threshold(search_bits[47 - j -: 32] ^ word_pattern, word_threshold);
         end
     end
 

@@ -212,7 +212,8 @@ module fec_lane
     // Header check
     hdr_check u_header (
         .clk             (core_clk),
-        .rst             (lane_rst),
+        .rst             (core_rst),
+        .lane_rst        (lane_rst),
         .pay_valid       (pay_valid),
         .pay_first       (pay_first),
         .pay_burst_first (pay_burst_first),

@@ -3,6 +3,7 @@
 module hdr_check (
     input  logic        clk,
     input  logic        rst,
+    input  logic        lane_rst,
 
     // First payload word of a burst
     input  logic        pay_valid,
@@ -56,7 +57,11 @@ module hdr_check (
         return remainder;
     endfunction
 
-    assign header = pay_valid && pay_first && pay_burst_first;
+    // Take the header only when the slot buffer takes its word
+    // A lane reset then gives both the header event and the abort marker, or
+    // neither. Events already in the pipeline are cleared only by a core
+    // reset, so a lane reset never cuts one off.
+    assign header = pay_valid && pay_first && pay_burst_first && !lane_rst;
     assign missed = head_pop && head_missed;
 
     // Check HEC, parity and ONU-ID

@@ -74,7 +74,10 @@ module lane_front_tb;
         rx_rst <= !rx_rst_n_sync;
     end
 
+    logic core_rst;
+
     always_ff @(posedge core_clk) begin
+        core_rst <= !core_rst_n_sync;
         lane_rst <= !core_rst_n_sync || !lane_rx_rst_n_sync;
     end
 
@@ -196,7 +199,8 @@ module lane_front_tb;
 
     hdr_check header_check (
         .clk             (core_clk),
-        .rst             (lane_rst),
+        .rst             (core_rst),
+        .lane_rst        (lane_rst),
         .pay_valid       (pay_valid),
         .pay_first       (pay_first),
         .pay_burst_first (pay_burst_first),
@@ -365,14 +369,18 @@ module lane_front_tb;
             payload_index++;
         end
 
-        // Control outputs are known once the lane is out of reset
+        // Control outputs are known once their reset ends
         // The xor reduction is used because Icarus reports $isunknown of a
-        // concatenation as set even when every bit is known.
+        // concatenation as set even when every bit is known. The header
+        // check is cleared by the core reset alone.
         if (core_rst_n && !lane_rst && (^{word_valid, search_enable, search_done, match_found,
                                                    head_pop, head_missed, burst_start, data_advance,
-                                                   ev_found, pay_valid, hdr_valid, hdr_missed, hdr_hec_ok,
-                                                   hdr_onu_match, ev_hec_fail, ev_onu_mismatch}) === 1'bx) begin
+                                                   ev_found, pay_valid}) === 1'bx) begin
             fail("control output unknown after reset");
+        end
+        if (core_rst_n && !core_rst && (^{hdr_valid, hdr_missed, hdr_hec_ok, hdr_onu_match,
+                                          ev_hec_fail, ev_onu_mismatch}) === 1'bx) begin
+            fail("header output unknown after the core reset");
         end
 
         if (head_pop && !cfg_enable) begin

@@ -174,7 +174,7 @@ mutant search_highest_position delim_search.sv "for (int i = 15; i >= 0; i--) be
     && run_lane_mutant search_highest_position delim_search.sv || note_failure "mutant search_highest_position survived"
 mutant search_threshold_low delim_search.sv "total = {3'b011, ~threshold};" "total = {3'b011, ~threshold} + 7'd1;" \
     && run_lane_mutant search_threshold_low delim_search.sv || note_failure "mutant search_threshold_low survived"
-mutant window_edge burst_ctrl.sv "window_position <= {11'd0, cfg_tolerance, 1'b0};" "window_position < {11'd0, cfg_tolerance, 1'b0};" \
+mutant window_edge burst_ctrl.sv "window_position <= {11'd0, window_tolerance, 1'b0};" "window_position < {11'd0, window_tolerance, 1'b0};" \
     && run_lane_mutant window_edge burst_ctrl.sv || note_failure "mutant window_edge survived"
 mutant missed_early burst_ctrl.sv "&& !searching;" ";" \
     && run_lane_mutant missed_early burst_ctrl.sv || note_failure "mutant missed_early survived"
