@@ -73,7 +73,9 @@ Clocks
 
 The rx clocks are asynchronous to ``core_clk`` and to each other. Each
 ``rx<n>_clk`` comes from the SerDes of lane n and may stop while that lane is
-in reset. The hold uncertainty depends on the revision (see Revisions).
+in reset. Hold ``rx<n>_rst_n`` low for at least four rising edges of
+``rx<n>_clk``. A clock that was stopped must give them before the port rises.
+The hold uncertainty depends on the revision (see Revisions).
 
 Every clock pin drives a tree inside the block. The insertion delay from the
 clock pin to the registers is:
@@ -187,14 +189,16 @@ Resets
 ------
 
 Each clock domain has its own active-low reset port, asserted asynchronously
-and released through a synchronizer. The logic sees the assertion at the next
-rising clock edge and the release two to three cycles after the port rises.
-When the port changes at a falling clock edge, the counts are exact: after
-``core_rst_n`` rises, ``desc_ready`` and ``cfg_in_ready`` rise after the
-third rising edge, so the first transfer can take place at the fourth. Hold a
-reset port low for at least four cycles of every clock that it resets. While a domain is in reset,
-no port behind it accepts a transfer and its valid outputs are low. A
-transfer in the first cycle after the reset ends is accepted normally.
+and released through a synchronizer. In the domain of the port's own clock,
+the logic sees the assertion at the next rising clock edge and the release two
+to three cycles after the port rises. When the port changes at a falling clock
+edge, the counts are exact: after ``core_rst_n`` rises, ``desc_ready`` and
+``cfg_in_ready`` rise after the third rising edge, so the first transfer can
+take place at the fourth. Hold a reset port low for at least four cycles of
+every clock that it resets, and ``rx<n>_rst_n`` for at least four rising edges
+of ``rx<n>_clk`` (see Clocks). While a domain is in reset, no port behind it
+accepts a transfer and its valid outputs are low. A transfer in the first
+cycle after the reset ends is accepted normally.
 
 .. list-table:: A reset of one domain alone, as seen at the ports
    :header-rows: 1
@@ -220,7 +224,11 @@ transfer in the first cycle after the reset ends is accepted normally.
        ``desc_ready[n]`` stays high. The other lanes, the solver and the bus
        are not disturbed.
      - Lane n's word count restarts at 0. Its configuration and counters keep
-       their values.
+       their values. Lane n's core side leaves reset two to three
+       ``core_clk`` cycles after ``rx<n>_clk`` edge 2. A descriptor for lane n
+       that transfers at or before the first ``core_clk`` edge after
+       ``rx<n>_clk`` edge 2 is retired as missed, and one that transfers from
+       the third such edge on is served.
 
 The full rules, including the abort marker and a reset between delimiter and
 header, are in the interface specification (Bettong-FEC interface, section

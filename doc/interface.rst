@@ -56,12 +56,16 @@ Clocks, resets and modes
      - Scan chain outputs.
 
 Each reset is asserted asynchronously at its port, then synchronized into
-every clock domain that uses it. The logic sees the assertion at the next
-rising clock edge, and the release two to three clock cycles after the port
-rises. A domain is *in reset* from the first edge at which its synchronized
-reset is high to the first edge at which it is low again. Hold a reset port
-low for at least four cycles of every clock that it resets. While a domain is
-in reset, no port behind it accepts a transfer and its valid outputs are low.
+every clock domain that uses it. In the domain of the port's own clock
+(``core_clk`` for ``core_rst_n``, ``rx<n>_clk`` for ``rx<n>_rst_n``), the
+logic sees the assertion at the next rising clock edge, and the release two
+to three clock cycles after the port rises. A domain is *in reset* from the
+first edge at which its synchronized reset is high to the first edge at which
+it is low again. Hold a reset port low for at least four cycles of every clock
+that it resets. Hold ``rx<n>_rst_n`` low for at least four rising edges of
+``rx<n>_clk``. A clock that was stopped must give them before the port rises.
+While a domain is in reset, no port behind it accepts a transfer and its valid
+outputs are low.
 
 When a reset port changes at a falling edge of the clock named below, the
 cycle counts are exact. Edge 1 is the first rising edge after the change.
@@ -88,7 +92,11 @@ cycle counts are exact. Edge 1 is the first rising edge after the change.
    * - ``rx<n>_rst_n`` rises
      - ``rx<n>_clk``
      - The first SerDes word that lane n takes is the one captured at edge 4,
-       and its word count is 0.
+       and its word count is 0. Lane n's core side leaves reset two to three
+       ``core_clk`` cycles after ``rx<n>_clk`` edge 2. A descriptor for lane n
+       that transfers at or before the first ``core_clk`` edge after
+       ``rx<n>_clk`` edge 2 is retired as missed, and one that transfers from
+       the third such edge on is served.
 
 What each reset does alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,8 +113,9 @@ only SerDes words that arrive after the release.
 
 ``rx<n>_rst_n`` resets lane n alone. Its SerDes words are ignored from the
 assertion until the first ``core_clk`` cycle after the lane has left reset. A
-burst that lane n is receiving ends: its partial codeword is discarded and
-counted in CODEWORDS_DROPPED, and the corrected-data stream closes the burst
+burst that lane n is receiving ends: its partial codeword, if at least one of
+its 32-bit data words was taken, is discarded and counted in
+CODEWORDS_DROPPED, and the corrected-data stream closes the burst
 with an abort marker word (see below). Codewords already complete are still
 corrected and delivered. A reset that comes after the delimiter but before the
 header word leaves no header event and no marker. While lane n is in reset,
@@ -249,14 +258,18 @@ Search window and order
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane serves its descriptors one at a time in order. It hunts for the
-delimiter only in words whose count lies from the target minus TOLERANCE to
-the target plus TOLERANCE, inclusive, and only once the previous burst has
-ended. When the delimiter is found, the descriptor leaves the queue, its header
-is reported and its codewords are decoded. When the last word of the window
-passes without a match, the descriptor leaves the queue as missed, a missed
-header event is reported and BURSTS_MISSED is counted. A window that has
-already passed when the lane comes to the descriptor is missed at once. A
-silent ONU therefore costs one missed descriptor and never shifts later bursts.
+delimiter only in words whose count lies from the target minus TOLERANCE to the
+target plus TOLERANCE, inclusive, and only once the previous burst has ended.
+The lane hunts again from the SerDes word after the one that holds the last bit
+of the previous burst's last data word, unused bytes included. At least 24 bits
+must therefore lie between the previous burst's last bit and the first bit of
+the next delimiter. When the delimiter is found, the descriptor leaves the
+queue, its header is reported and its codewords are decoded. When the last word
+of the window passes without a match, the descriptor leaves the queue as
+missed, a missed header event is reported and BURSTS_MISSED is counted. A
+window that has already passed when the lane comes to the descriptor is missed
+at once. A silent ONU therefore costs one missed descriptor and never shifts
+later bursts.
 
 While lane n is in reset or its ``enable`` bit is 0, its descriptors are
 retired as missed one per cycle, and each is counted in BURSTS_MISSED without
@@ -291,7 +304,12 @@ Header stream
 There is one header event for each descriptor that lane n serves, in
 descriptor order. ``hdr<n>_valid`` rises within 16 ``core_clk`` cycles of the
 ``rx<n>_clk`` edge that captures the SerDes word holding the header's last bit.
-A missed event follows the window's last word by a few cycles.
+A missed event rises within 12 ``core_clk`` cycles of the ``rx<n>_clk`` edge
+that captures the window's last word. For a window that has already passed
+when the lane comes to the descriptor, it rises within 32 ``core_clk`` cycles
+of the later of the descriptor's transfer and the ``rx<n>_clk`` edge that
+captures the SerDes word holding the last bit of the previous burst's last
+data word.
 
 Corrected-data stream
 ---------------------

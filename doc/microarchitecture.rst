@@ -86,7 +86,9 @@ reset. In reset it stops writing, and it clears its write pointer only once
 the read side reports, through a ``sync_2ff``, that it is itself held in reset.
 The read side leaves reset by loading its read pointer from the synchronized
 write pointer, so the FIFO is empty at that moment whatever the write pointer
-holds. The pointers are four-bit Gray codes over eight entries. The
+holds. This holds only when ``rx<n>_clk`` gives at least four rising edges
+while ``rx<n>_rst_n`` is low, as the interface requires, because the write
+pointer is cleared on those edges. The pointers are four-bit Gray codes over eight entries. The
 synchronizer flops have no reset.
 
 Lane front end

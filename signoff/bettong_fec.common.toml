@@ -19,7 +19,7 @@ reason = "top bit of the FIFO write pointer, which synthesis merges with the equ
 [[crossing]]
 scheme = "qualified"
 from = ["u_lane*.u_fifo.entries*"]
-reason = "FIFO words, read only at entries that the synchronised write pointer has passed"
+reason = "FIFO words, read only at entries that the synchronised write pointer has passed; this holds when rx<n>_clk gives at least four rising edges while rx<n>_rst_n is low, as the interface requires, so that the write pointer is cleared before the read side leaves reset"
 
 [[crossing]]
 scheme = "reset"
