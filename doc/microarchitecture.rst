@@ -70,13 +70,17 @@ release on clock edges only and the timing of both is checked.
      - core
      - ``core_rst`` or lane n's ``rx_rst`` brought into ``core_clk``
      - FIFO read side, ``delim_search``, ``burst_ctrl``, ``burst_align``,
-       ``descrambler``, ``hdr_check``.
+       ``descrambler``.
 
-The lane's back end (``rs_syndrome``, ``slot_buffer``, ``chien_forney``,
-``lane_out``) is reset by ``core_rst`` only, so codewords already complete
-still drain during a lane reset. These units also receive ``lane_rst`` as an
-ordinary input: when it rises during a burst, the partial codeword is
-discarded and the burst is closed with an abort marker.
+``hdr_check`` and the lane's back end (``rs_syndrome``, ``slot_buffer``,
+``chien_forney``, ``lane_out``) are reset by ``core_rst`` only, so header
+events and codewords that the lane has already taken still come out during
+a lane reset. These units also receive ``lane_rst`` as an ordinary input.
+They take a payload word only while it is low, and when it rises during a
+burst, the partial codeword is discarded and the burst is closed with an
+abort marker. Because ``hdr_check`` takes the header word in exactly the
+cycles in which ``slot_buffer`` takes it, a lane reset gives a burst both its
+header event and its marker, or neither.
 
 FIFO write pointer
 ~~~~~~~~~~~~~~~~~~
@@ -117,8 +121,12 @@ cycle with ``word_valid`` has the count that ``word_count`` showed before it.
 
 ``delim_search`` computes the Hamming distance of the pattern against the 32
 windows that end in the newest word, positions 1 to 16 in the first cycle and
-17 to 32 in the second. ``burst_ctrl`` runs it on every word outside a burst
-and checks the head descriptor's window when a search ends. Inside a burst
+17 to 32 in the second. Both halves use the DELIMITER and THRESHOLD that were
+loaded with the word. ``burst_ctrl`` runs it on every word outside a burst
+and checks the head descriptor's window when a search ends. It registers the
+word's offset in the window together with the TOLERANCE that formed it, and
+compares the two, so a write during a hunt takes effect from the next word
+whole. Inside a burst
 the window and hit registers hold behind a clock gate, so the correlators do
 not switch. ``search_enable`` changes only at the end of a word's first cycle
 or at a reset, so a word that is judged is always loaded whole. The word

@@ -201,8 +201,9 @@ edges and static timing checks them. All other flops have a synchronous reset
 or none, because no ASAP7 scan flop has an asynchronous one. The ready outputs
 are gated by the synchronous reset. The rx domain's reset is also brought into
 ``core_clk`` through its own ``reset_sync`` and holds the lane's FIFO read
-side and burst control. The lane's back end keeps running, so complete
-codewords still drain during a lane reset.
+side, delimiter search and burst control. The header check and the lane's
+back end keep running, so header events already decided and complete
+codewords still come out during a lane reset.
 
 Clock gates are instantiated through the ``clock_gate`` wrapper for the
 syndrome accumulators, the solver's processing elements, the corrector's
@@ -391,6 +392,27 @@ outline (311.04 x 155.52 um) is fixed with the RTL.
        gate that opens only for a word that the lane searches, and
        ``lane_out`` shifts its three-stage word queue through a gate that
        opens only while a valid entry enters or moves (release 1.1).
+   * - Unit bench ``lane_events_tb``, run ``reset_header``: a lane reset
+       that fell 4.1 to 7.1 ns after the header word's capture closed the
+       burst with an abort marker and counted the dropped codeword, but gave
+       no header event (108 of 968 trials on four lanes).
+     - ``hdr_check`` is reset by ``core_rst`` alone and takes the header
+       word only in a cycle in which ``slot_buffer`` takes payload, so the
+       header, missed and counter events that the lane has decided before
+       its reset come out whole.
+   * - Unit bench ``lane_events_tb``, run ``tolerance_write``: TOLERANCE
+       written from 8 to 0 or 1 during a hunt, 0 to 12 words before the
+       target, retired a descriptor whose delimiter lay on the target word as
+       missed (109 of 376 trials).
+     - ``burst_ctrl`` registers TOLERANCE together with the window offset
+       that it forms, and compares the offset with that copy.
+   * - Unit bench ``lane_events_tb``, runs ``delimiter_write`` and
+       ``threshold_write``: a DELIMITER or THRESHOLD write between the two
+       halves of a word's search judged the word by both settings, so a
+       delimiter that either setting finds was missed, or found at a
+       position that neither gives (4 of 184 trials each).
+     - ``delim_search`` loads DELIMITER and THRESHOLD with each word and
+       uses that copy for both halves.
 
 Sizing
 ------
