@@ -350,10 +350,12 @@ What you see at the top:
   registers and SRAM pins is 48.8 ps at SS and 34.1 ps at FF (run 18, own
   check), and the port registers lie within 19.2 ps of the mean.
 
-Release 1.1 is not declared until ``signoff run --release`` has passed on
-both revisions. Until then, the figures below and the revision table are
-release 1.0's, and run 18's views are in ``build/flow/handoff/`` and
-``build/flow_eco/handoff/`` of a build of 8c7f3d6.
+The figures in this section come from run 18, a build of release 1.1's
+power work at 8c7f3d6, before the lane front-end mends of 4591e17, which
+change no port or pin. Release 1.1 is not declared until both
+revisions of the current design are signed off and ``signoff run
+--release`` has passed on each. Until then, the figures below and the
+revision table are release 1.0's.
 
 Revisions
 ---------

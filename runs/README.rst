@@ -217,3 +217,16 @@ macro's timing rest on its typical-only view and are estimates.
      - 0 markers after the last round's detailed route of each revision
      - ``core_clk`` skew 40.7 ps at SS and 31.2 at FF (base), 41.0 and
        27.7 (ECO revision), own check
+   * - 21 ``make signoff SIGNOFF_ARGS=--record`` from an empty build
+       folder, stopped by the session's length after the base's final
+       stage
+     - 4591e17
+     - base revision: layout, post-route loop met, final stage; ECO
+       revision and both sign-offs not run
+     - base +8.8 (extracted)
+     - not measured
+     - base +1.6 at FF (extracted)
+     - 0
+     - 0 markers after the last round's detailed route
+     - 115,787 cells in synthesis, 52.25% routed; ``core_clk`` skew
+       63.2 ps at SS (own check, over the own 50 ps) and 46.6 at FF
