@@ -1,4 +1,4 @@
-// Top-level bench hookup and helpers
+// Top-level bench hookup and tasks
 
     logic       core_clk = 1'b0;
     logic [3:0] rx_clk   = '0;
