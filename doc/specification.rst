@@ -317,15 +317,22 @@ about 480 delay buffers.
 The balance rests on placement estimates, and routing moves the arrivals by
 -24 to +6 ps depending on where a branch runs. Run 16's tree, balanced to
 41.8 ps at SS on the placement, spread 53.2 ps when routed, against the
-project's own 50 ps. The base revision's first post-route ECO round
-therefore reads the arrivals on the routed database's extracted parasitics,
-without derates, and puts BUFx4 delay buffers ahead of each leaf driver (a
-leaf buffer or a clock gate) whose earliest sink arrives more than 40 ps
-before the tree's latest sink, as many as bring it within 40 ps while its own
-latest sink stays 3 ps before the tree's, in two passes. Timing repair,
-legalization and routing of the same round follow. On run 16's routed
-database this put 138 delay buffers in and gave 39.9 ps at SS and 32.3 ps
-at FF once routed (the trial in run 17's record).
+project's own 50 ps. The base revision's first post-route ECO round, and
+the first round of its loop, therefore trim the tree on the routed
+database's extracted parasitics, without derates, in two steps
+(``flow/clock_trim.tcl``). A leaf group (the sinks of one leaf buffer or
+clock gate) whose latest sink arrives more than 19 ps after the median sink
+first loses the slowest buffer of the chain that clocks only that group.
+Then each leaf driver whose earliest sink arrives more than 38 ps before the
+tree's latest sink gets BUFx4 delay buffers at its input, as many as bring
+it within 38 ps while its own latest sink stays 3 ps before the tree's.
+Each delay buffer counts at its delay in the SS Liberty table for the slew
+that the driver's input has on the routed extraction: 27.7 ps at 10 ps of
+slew and 52 ps at 98 ps, for a 5.8 fF clock gate input. Neither step
+touches a group whose clock path runs through a net or pin added in the
+same round, which timing reads without its routed wire: the first round
+leaves such a group to the loop's first round, and that round leaves it as
+it is.
 
 Before the trim, the same round repairs the routed clock slew
 (``flow/clock_slew.tcl``). Sign-off holds register and SRAM clock pins to

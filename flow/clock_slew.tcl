@@ -13,13 +13,15 @@
 # a driver with no larger size gets a BUFx16f leaf buffer for all its loads,
 # placed at their centre. It repeats up to three passes and returns the
 # number of changes. The caller tracks the new and resized cells, legalizes
-# them and routes their nets.
+# them and routes their nets. clock_slew_nets names the new leaf buffers'
+# nets, which have no extracted parasitics (see flow/clock_trim.tcl).
 
 set clock_size_steps {
     {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
 }
 set clock_slew_buffers 0
+set clock_slew_nets {}
 
 proc clock_slew_next_size {master} {
     global clock_size_steps
@@ -111,6 +113,7 @@ proc clock_slew_pass {sink_limit inner_limit} {
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $out
+        lappend ::clock_slew_nets [$out getName]
         $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
         $buffer setPlacementStatus PLACED
         puts "clock_slew: clkbuf_slew_$clock_slew_buffers for the [llength $loads] loads of [$driver getName] ($master), $over"

@@ -23,6 +23,30 @@
 # the whole tree, as many as bring it within that spread while its own
 # latest sink stays trim_late_margin ps before the tree's.
 #
+# Both steps leave alone a group whose clock path runs through a net or a
+# pin that this session has added: the net of a new buffer of the slew
+# repair before this step or of the trim itself, or a load that the late
+# step moved onto its feed net. A new net has no extracted parasitics and a
+# new pin no node in its net's, so timing reads such a pin at its net's
+# driver, without the wire delay and slew that the routed net has. In run 21
+# the first round trimmed branches below the slew repair's new buffers that
+# read early by that wire: the 20 groups below such a buffer routed 59 to
+# 66 ps later than read, against 22 to 28 ps for the 44 others, and set the
+# loop's tree 21 ps later. Such groups are left to the next trim, which
+# reads them routed; the loop's first round makes the last trim. For the
+# same reason the early step is one pass: a
+# second would read differently only the groups that the first changed.
+#
+# Each delay buffer is counted at its own delay, read from the SS Liberty
+# table of the delay buffer at the slew that the leaf driver's clock input
+# has on the routed extraction, since the buffer takes that input's place
+# on the routed feed net. A fixed step of 22 ps served until run 21, whose
+# loop placed a delay buffer at the far end of a feed net with 107 ps of
+# slew: the buffer took 53 ps, its branch ended 25 ps after the rest of the
+# tree, and the routed skew was 63.2 ps at SS. Run 21's 895 delay buffers
+# took 26.6 ps on average below 20 ps of input slew, 34 to 38 ps from 40 to
+# 70 ps, and 45 to 53 ps above 90 ps, as the table gives.
+#
 # The caller tracks the new cells, legalizes them, routes their nets and the
 # nets in clock_trim_nets (which lost a removed buffer and gained its load),
 # and reads its constraints again, since the arrivals are read without
@@ -36,9 +60,118 @@
 # its groups by a few ps more.
 set trim_spread 38.0
 set trim_late_margin 3.0
-set trim_step 22.0
 set trim_count 0
 set clock_trim_nets {}
+set clock_trim_master BUFx4_ASAP7_75t_L
+
+# Nets and pins that this session has added, by name: the slew repair's,
+# then the trim's own
+set clock_trim_new_nets [dict create]
+set clock_trim_new_pins [dict create]
+if {[info exists clock_slew_nets]} {
+    foreach net $clock_slew_nets {
+        dict set clock_trim_new_nets $net 1
+    }
+}
+
+# A second delay buffer in a chain takes the first one's output slew, which
+# read 12 to 15 ps at SS on run 21's routed database.
+set trim_chain_slew 15.0
+
+# The delay buffer's SS rise delay table, from A to Y: input slews in ps,
+# loads in fF and delays in ps, as the kit's Liberty gives them
+proc clock_trim_delay_table {} {
+    global lib_dir clock_trim_master
+    set lib_file $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+    if {![file exists $lib_file]} {
+        error "clock_trim: no Liberty file $lib_file"
+    }
+    set channel [open $lib_file rb]
+    zlib push gunzip $channel
+    set text [read $channel]
+    close $channel
+    set start [string first "cell ($clock_trim_master)" $text]
+    if {$start < 0} {
+        error "clock_trim: no cell $clock_trim_master in $lib_file"
+    }
+    set end [string first "\n  cell (" $text [expr {$start + 1}]]
+    set cell [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    if {![regexp {related_pin : "A";.*?cell_rise \([^)]*\) \{\s*index_1 \("([^"]*)"\);\s*index_2 \("([^"]*)"\);\s*values \(((?:[^)])*)\);} \
+            $cell -> index_1 index_2 values]} {
+        error "clock_trim: no A to Y cell_rise table of $clock_trim_master in $lib_file"
+    }
+    set slews [split [string map {" " ""} $index_1] ,]
+    set loads [split [string map {" " ""} $index_2] ,]
+    set rows {}
+    foreach row [regexp -all -inline {"[^"]*"} $values] {
+        lappend rows [split [string map {"\"" "" " " ""} $row] ,]
+    }
+    if {[llength $rows] != [llength $slews]} {
+        error "clock_trim: $clock_trim_master table has [llength $rows] rows for [llength $slews] slews"
+    }
+    foreach row $rows {
+        if {[llength $row] != [llength $loads]} {
+            error "clock_trim: $clock_trim_master table row of [llength $row] values for [llength $loads] loads"
+        }
+        foreach value $row {
+            if {![string is double -strict $value]} {
+                error "clock_trim: $clock_trim_master table value '$value' is not a number"
+            }
+        }
+    }
+    return [list $slews $loads $rows]
+}
+
+# Position of a value on a table index: lower entry and fraction, clamped
+# to the table's ends
+proc clock_trim_index {index value} {
+    set last [expr {[llength $index] - 1}]
+    if {$value <= [lindex $index 0]} {
+        return [list 0 0.0]
+    }
+    if {$value >= [lindex $index $last]} {
+        return [list [expr {$last - 1}] 1.0]
+    }
+    for {set at 0} {$at < $last} {incr at} {
+        set low [lindex $index $at]
+        set high [lindex $index [expr {$at + 1}]]
+        if {$value <= $high} {
+            return [list $at [expr {double($value - $low) / ($high - $low)}]]
+        }
+    }
+}
+
+# Delay of one delay buffer at SS, in ps, for an input slew and a load
+proc clock_trim_buffer_delay {slew load} {
+    if {![info exists ::clock_trim_table]} {
+        set ::clock_trim_table [clock_trim_delay_table]
+    }
+    lassign $::clock_trim_table slews loads rows
+    lassign [clock_trim_index $slews $slew] row row_part
+    lassign [clock_trim_index $loads $load] column column_part
+    set corner00 [lindex $rows $row $column]
+    set corner01 [lindex $rows $row [expr {$column + 1}]]
+    set corner10 [lindex $rows [expr {$row + 1}] $column]
+    set corner11 [lindex $rows [expr {$row + 1}] [expr {$column + 1}]]
+    set low [expr {$corner00 + ($corner01 - $corner00) * $column_part}]
+    set high [expr {$corner10 + ($corner11 - $corner10) * $column_part}]
+    return [expr {$low + ($high - $low) * $row_part}]
+}
+
+# Largest capacitance of a leaf driver's clock input over the loaded
+# corners, in fF
+proc clock_trim_input_load {inst input} {
+    set master [[$inst getMaster] getName]
+    set pin [[$input getMTerm] getName]
+    set load 0.0
+    foreach lib_pin [get_lib_pins -quiet */$master/$pin] {
+        set load [expr {max($load, [get_property $lib_pin capacitance])}]
+    }
+    if {$load <= 0.0} {
+        error "clock_trim: no capacitance for $master/$pin"
+    }
+    return $load
+}
 
 # Earliest and latest SS arrival at each leaf driver's sinks
 proc clock_trim_groups {clock} {
@@ -84,23 +217,58 @@ proc clock_trim_groups {clock} {
     return $groups
 }
 
-# One late step, then two early passes: a trimmed leaf's new buffer changes
-# its feed net, whose parasitics are then estimated from the placement, and
-# on run 16's routed database that moved some untrimmed siblings up to 10 ps
-# earlier.
+# One late step, then one early pass
 proc clock_trim {clock} {
     # Time without derates, as the project's skew check does; the caller
     # reads its constraints again afterwards
     unset_timing_derate
     set changed [clock_trim_late $clock]
-    for {set pass 1} {$pass <= 2} {incr pass} {
-        set added [clock_trim_pass $clock $pass]
-        incr changed $added
-        if {!$added} {
-            break
-        }
-    }
+    incr changed [clock_trim_early $clock]
     return $changed
+}
+
+# The first net on a leaf driver's clock path, up through clock buffers,
+# inverters and gates, that this session has added or reached by a new pin,
+# or an empty string
+proc clock_trim_changed_net {inst} {
+    global clock_trim_new_nets clock_trim_new_pins
+    while {1} {
+        set input [clock_trim_input $inst]
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+        if {[dict exists $clock_trim_new_nets [$net getName]]
+            || [dict exists $clock_trim_new_pins [clock_trim_pin_name $input]]} {
+            return [$net getName]
+        }
+        set upstream ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set upstream [$iterm getInst]
+            }
+        }
+        if {$upstream eq ""} {
+            return ""
+        }
+        set inst $upstream
+    }
+}
+
+# Whether a group's clock path runs through a net or pin added here, which
+# is then noted
+proc clock_trim_added_path {driver inst early late} {
+    set net [clock_trim_changed_net $inst]
+    if {$net eq ""} {
+        return 0
+    }
+    puts [format "clock_trim: %s sinks %.1f to %.1f ps, clock path through net %s added here, left as it is" \
+        $driver $early $late $net]
+    return 1
+}
+
+proc clock_trim_pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 # Delay from a buffer's input to its output at SS, in ps
@@ -129,6 +297,24 @@ proc clock_trim_find {driver} {
         error "clock_trim: no instance $driver in the database"
     }
     return $inst
+}
+
+# The timing pin of a leaf driver's clock input, by the driver's timing name
+proc clock_trim_timing_input {driver pin_name} {
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $driver]]
+    if {![llength $cell]} {
+        set cell [get_cells -quiet $driver]
+    }
+    set found {}
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq $pin_name} {
+            lappend found $pin
+        }
+    }
+    if {[llength $found] != 1} {
+        error "clock_trim: no timing pin $pin_name on $driver"
+    }
+    return [lindex $found 0]
 }
 
 # The clock input of a leaf driver, buffer or gate
@@ -194,6 +380,10 @@ proc clock_trim_late {clock} {
             continue
         }
         set inst [clock_trim_find $driver]
+        if {[clock_trim_added_path $driver $inst $early $late]} {
+            incr kept
+            continue
+        }
         set slowest ""
         set slowest_delay 0
         foreach buffer [clock_trim_chain $inst] {
@@ -217,6 +407,7 @@ proc clock_trim_late {clock} {
             if {$iterm ne $output} {
                 $iterm disconnect
                 $iterm connect $feed
+                dict set ::clock_trim_new_pins [clock_trim_pin_name $iterm] 1
             }
         }
         odb::dbInst_destroy $slowest
@@ -230,10 +421,10 @@ proc clock_trim_late {clock} {
     return $removed
 }
 
-proc clock_trim_pass {clock pass} {
-    global trim_spread trim_late_margin trim_step trim_count
+proc clock_trim_early {clock} {
+    global trim_spread trim_late_margin trim_chain_slew trim_count clock_trim_master
     set block [ord::get_db_block]
-    set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set delay_master [[ord::get_db] findMaster $clock_trim_master]
     set groups [clock_trim_groups $clock]
     if {![dict size $groups]} {
         error "clock_trim: no sink of $clock is timed"
@@ -245,9 +436,10 @@ proc clock_trim_pass {clock pass} {
         set tree_early [expr {min($tree_early, $early)}]
         set tree_late [expr {max($tree_late, $late)}]
     }
-    puts [format "clock_trim: pass %d, %s sinks %.1f to %.1f ps at SS, spread %.1f ps, %d leaf drivers" \
-        $pass $clock $tree_early $tree_late [expr {$tree_late - $tree_early}] [dict size $groups]]
+    puts [format "clock_trim: early step, %s sinks %.1f to %.1f ps at SS, spread %.1f ps, %d leaf drivers" \
+        $clock $tree_early $tree_late [expr {$tree_late - $tree_early}] [dict size $groups]]
     set floor [expr {$tree_late - $trim_spread}]
+    set cap [expr {$tree_late - $trim_late_margin}]
     set inserted 0
     set trimmed 0
     set short 0
@@ -256,23 +448,46 @@ proc clock_trim_pass {clock pass} {
         if {$early >= $floor} {
             continue
         }
-        set needed [expr {int(ceil(($floor - $early) / $trim_step))}]
-        set room [expr {int(floor(($tree_late - $trim_late_margin - $late) / $trim_step))}]
-        set stages [expr {min($needed, $room)}]
-        if {$stages < 1} {
-            puts [format "clock_trim: %s sinks %.1f to %.1f ps, no room for a delay buffer" $driver $early $late]
+        set inst [clock_trim_find $driver]
+        if {[clock_trim_added_path $driver $inst $early $late]} {
             incr short
             continue
         }
-        if {$stages < $needed} {
-            incr short
-        }
-        set inst [clock_trim_find $driver]
         set input [clock_trim_input $inst]
         if {$input eq "" || [$input getNet] eq "NULL"} {
             puts "clock_trim: $driver has no clock input, left as it is"
             incr short
             continue
+        }
+        set input_pin [clock_trim_timing_input $driver [[$input getMTerm] getName]]
+        set slew [get_property $input_pin slew_max_rise]
+        if {![string is double -strict $slew] || $slew < 0 || $slew > 1e6} {
+            error "clock_trim: no slew at the clock input of $driver"
+        }
+
+        # Add delay buffers while the group's earliest sink is below the band
+        # and its latest sink stays under the cap
+        set load [clock_trim_input_load $inst $input]
+        set added 0.0
+        set stages 0
+        set stage_slew $slew
+        while {$early + $added < $floor} {
+            set delay [clock_trim_buffer_delay $stage_slew $load]
+            if {$late + $added + $delay > $cap} {
+                break
+            }
+            set added [expr {$added + $delay}]
+            set stage_slew $trim_chain_slew
+            incr stages
+        }
+        if {$stages < 1} {
+            puts [format "clock_trim: %s sinks %.1f to %.1f ps, input slew %.1f ps, no room for a %.1f ps delay buffer" \
+                $driver $early $late $slew [clock_trim_buffer_delay $slew $load]]
+            incr short
+            continue
+        }
+        if {$early + $added < $floor} {
+            incr short
         }
         set feed [$input getNet]
         $input disconnect
@@ -285,6 +500,7 @@ proc clock_trim_pass {clock pass} {
             set buffer [odb::dbInst_create $block $delay_master clkbuf_trim_$trim_count]
             set out [odb::dbNet_create $block clknet_trim_$trim_count]
             $out setSigType CLOCK
+            dict set ::clock_trim_new_nets [$out getName] 1
             [$buffer findITerm A] connect $feed
             [$buffer findITerm Y] connect $out
             $buffer setLocation {*}[$inst getLocation]
@@ -295,8 +511,9 @@ proc clock_trim_pass {clock pass} {
         }
         $input connect $feed
         incr trimmed
-        puts [format "clock_trim: %s sinks %.1f to %.1f ps, %d delay buffers" $driver $early $late $stages]
+        puts [format "clock_trim: %s sinks %.1f to %.1f ps, input slew %.1f ps, %d delay buffers, %.1f ps" \
+            $driver $early $late $slew $stages $added]
     }
-    puts "clock_trim: pass $pass, $inserted delay buffers ahead of $trimmed leaf drivers, $short drivers not brought within $trim_spread ps"
+    puts "clock_trim: early step, $inserted delay buffers ahead of $trimmed leaf drivers, $short drivers not brought within $trim_spread ps"
     return $inserted
 }
