@@ -16,12 +16,13 @@
 # than half of trim_spread after the median sink therefore loses one delay
 # buffer of its own: the slowest buffer on the single-load chain above its
 # leaf driver, which clocks nothing but that group, as long as the group's
-# earliest sink then stays within the band below the cap.
+# earliest sink then stays within trim_spread of the latest sink of the
+# groups that keep their buffers.
 #
 # Early groups then. Delay buffers go ahead of each leaf driver whose
 # earliest sink arrives more than trim_spread ps before the latest sink of
 # the whole tree, as many as bring it within that spread while its own
-# latest sink stays trim_late_margin ps before the tree's.
+# latest sink stays at or before the tree's.
 #
 # Both steps leave alone a group whose clock path runs through a net or a
 # pin that this session has added: the net of a new buffer of the slew
@@ -59,7 +60,15 @@
 # sinks by up to 6.5 ps in run 18, while routing the trim's own cells moves
 # its groups by a few ps more.
 set trim_spread 38.0
-set trim_late_margin 3.0
+
+# A trimmed group may end as late as the tree's latest sink. The table's
+# delay leaves out the leaf driver's own gain from the sharper slew that the
+# delay buffer gives it: on run 21's loop the routed step of the 715 groups
+# given one delay buffer came out 6.7 ps under the table at the median, and
+# over it for 3 of them, by 5.1 ps at most. A margin of 3 ps left run 22's two earliest groups, lane 3's SRAM
+# request gates, 51.3 ps before the tree's latest sink, their 36.8 ps delay
+# buffer being 0.1 ps over it.
+set trim_late_margin 0.0
 set trim_count 0
 set clock_trim_nets {}
 set clock_trim_master BUFx4_ASAP7_75t_L
@@ -158,17 +167,17 @@ proc clock_trim_buffer_delay {slew load} {
     return [expr {$low + ($high - $low) * $row_part}]
 }
 
-# Largest capacitance of a leaf driver's clock input over the loaded
-# corners, in fF
+# Capacitance of a leaf driver's clock input at SS, in fF
 proc clock_trim_input_load {inst input} {
     set master [[$inst getMaster] getName]
     set pin [[$input getMTerm] getName]
-    set load 0.0
-    foreach lib_pin [get_lib_pins -quiet */$master/$pin] {
-        set load [expr {max($load, [get_property $lib_pin capacitance])}]
+    set lib_pins [get_lib_pins -quiet *_SS_*/$master/$pin]
+    if {[llength $lib_pins] != 1} {
+        error "clock_trim: [llength $lib_pins] SS Liberty pins for $master/$pin"
     }
-    if {$load <= 0.0} {
-        error "clock_trim: no capacitance for $master/$pin"
+    set load [get_property [lindex $lib_pins 0] capacitance]
+    if {![string is double -strict $load] || $load <= 0.0} {
+        error "clock_trim: no SS capacitance for $master/$pin"
     }
     return $load
 }
@@ -369,10 +378,11 @@ proc clock_trim_late {clock} {
         error "clock_trim: no sink of $clock is timed"
     }
     set cap [expr {$::clock_trim_median + $trim_spread / 2.0}]
-    set floor [expr {$cap - $trim_spread}]
     puts [format "clock_trim: late step, %s median sink %.1f ps at SS, groups later than %.1f ps lose a buffer" \
         $clock $::clock_trim_median $cap]
-    set removed 0
+
+    # Each late group's slowest buffer of its own, where it has one
+    set candidates [dict create]
     set kept 0
     dict for {driver figures} $groups {
         lassign $figures early late count
@@ -393,11 +403,48 @@ proc clock_trim_late {clock} {
                 set slowest_delay $delay
             }
         }
-        if {$slowest eq "" || $early - $slowest_delay < $floor} {
+        if {$slowest eq ""} {
             puts [format "clock_trim: %s sinks %.1f to %.1f ps, no buffer of its own to take out" $driver $early $late]
             incr kept
             continue
         }
+        dict set candidates $driver [list $slowest $slowest_delay]
+    }
+
+    # The groups that keep their buffers set the tree's latest sink, and a
+    # buffer comes out only where its group's earliest sink then stays within
+    # trim_spread of it. Against the median alone, run 22's loop took a
+    # 32.6 ps buffer out of two SRAM request gates' groups, which then stood
+    # 50 ps before the 60 late groups that had no buffer of their own.
+    while {1} {
+        set tree_late -1e9
+        dict for {driver figures} $groups {
+            if {![dict exists $candidates $driver]} {
+                set tree_late [expr {max($tree_late, [lindex $figures 1])}]
+            }
+        }
+        set floor [expr {$tree_late - $trim_spread}]
+        set dropped 0
+        dict for {driver candidate} $candidates {
+            lassign [dict get $groups $driver] early late count
+            lassign $candidate slowest slowest_delay
+            if {$early - $slowest_delay < $floor} {
+                puts [format "clock_trim: %s sinks %.1f to %.1f ps, taking out %s (%.1f ps) would leave it more than %.1f ps before %.1f ps" \
+                    $driver $early $late [$slowest getName] $slowest_delay $trim_spread $tree_late]
+                dict unset candidates $driver
+                incr kept
+                incr dropped
+            }
+        }
+        if {!$dropped} {
+            break
+        }
+    }
+
+    set removed 0
+    dict for {driver candidate} $candidates {
+        lassign [dict get $groups $driver] early late count
+        lassign $candidate slowest slowest_delay
         set name [$slowest getName]
         set input [$slowest findITerm A]
         set output [$slowest findITerm Y]
