@@ -230,3 +230,16 @@ macro's timing rest on its typical-only view and are estimates.
      - 0 markers after the last round's detailed route
      - 115,787 cells in synthesis, 52.25% routed; ``core_clk`` skew
        63.2 ps at SS (own check, over the own 50 ps) and 46.6 at FF
+   * - 22 the base from its first post-route round in run 21's build
+       folder, with the clock trim counting each delay buffer at its
+       Liberty delay; stopped by hand in the loop's first round
+     - 4591e17 (flow ebb66f0)
+     - base revision: first post-route round routed, loop's first round
+       read
+     - base -2.4 after the first round (extracted)
+     - not measured
+     - base -13.5 at FF after the first round (extracted)
+     - 0
+     - 0 markers after the first round's detailed route
+     - the trim's late step and its 3 ps margin would have left the
+       routed skew at about 51 ps; mended in 072a381
