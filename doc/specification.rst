@@ -327,7 +327,9 @@ where its earliest sink then stays within 38 ps of the latest sink of the
 groups that keep their buffers.
 Then each leaf driver whose earliest sink arrives more than 38 ps before the
 tree's latest sink gets BUFx4 delay buffers at its input, as many as bring
-it within 38 ps while its own latest sink stays at or before the tree's.
+it within 38 ps while its own latest sink stays at or before the tree's,
+in two passes: a delay buffer loads its feed net less than the input that
+it replaces, so the driver's untrimmed siblings arrive earlier.
 Each delay buffer counts at its delay in the SS Liberty table for the slew
 that the driver's input has on the routed extraction: 27.7 ps at 10 ps of
 slew and 52 ps at 98 ps, for a 5.8 fF clock gate input. Neither step

@@ -34,9 +34,7 @@
 # read early by that wire: the 20 groups below such a buffer routed 59 to
 # 66 ps later than read, against 22 to 28 ps for the 44 others, and set the
 # loop's tree 21 ps later. Such groups are left to the next trim, which
-# reads them routed; the loop's first round makes the last trim. For the
-# same reason the early step is one pass: a
-# second would read differently only the groups that the first changed.
+# reads them routed; the loop's first round makes the last trim.
 #
 # Each delay buffer is counted at its own delay, read from the SS Liberty
 # table of the delay buffer at the slew that the leaf driver's clock input
@@ -226,13 +224,26 @@ proc clock_trim_groups {clock} {
     return $groups
 }
 
-# One late step, then one early pass
+# One late step, then two early passes. A delay buffer's input loads its
+# feed net less than the leaf driver's input that it replaces, so the
+# driver's untrimmed siblings arrive earlier: in run 23's loop the groups of
+# lane 0's delimiter search, refused a buffer at 440 ps, routed 14 ps
+# earlier once their siblings had theirs, and set the skew at 53.6 ps. Those
+# siblings keep their extracted pins, so the second pass reads them as the
+# first left them; the groups that the first pass trimmed lie behind its new
+# nets and take no more.
 proc clock_trim {clock} {
     # Time without derates, as the project's skew check does; the caller
     # reads its constraints again afterwards
     unset_timing_derate
     set changed [clock_trim_late $clock]
-    incr changed [clock_trim_early $clock]
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set added [clock_trim_early $clock $pass]
+        incr changed $added
+        if {!$added} {
+            break
+        }
+    }
     return $changed
 }
 
@@ -468,7 +479,7 @@ proc clock_trim_late {clock} {
     return $removed
 }
 
-proc clock_trim_early {clock} {
+proc clock_trim_early {clock pass} {
     global trim_spread trim_late_margin trim_chain_slew trim_count clock_trim_master
     set block [ord::get_db_block]
     set delay_master [[ord::get_db] findMaster $clock_trim_master]
@@ -483,8 +494,8 @@ proc clock_trim_early {clock} {
         set tree_early [expr {min($tree_early, $early)}]
         set tree_late [expr {max($tree_late, $late)}]
     }
-    puts [format "clock_trim: early step, %s sinks %.1f to %.1f ps at SS, spread %.1f ps, %d leaf drivers" \
-        $clock $tree_early $tree_late [expr {$tree_late - $tree_early}] [dict size $groups]]
+    puts [format "clock_trim: early pass %d, %s sinks %.1f to %.1f ps at SS, spread %.1f ps, %d leaf drivers" \
+        $pass $clock $tree_early $tree_late [expr {$tree_late - $tree_early}] [dict size $groups]]
     set floor [expr {$tree_late - $trim_spread}]
     set cap [expr {$tree_late - $trim_late_margin}]
     set inserted 0
@@ -561,6 +572,6 @@ proc clock_trim_early {clock} {
         puts [format "clock_trim: %s sinks %.1f to %.1f ps, input slew %.1f ps, %d delay buffers, %.1f ps" \
             $driver $early $late $slew $stages $added]
     }
-    puts "clock_trim: early step, $inserted delay buffers ahead of $trimmed leaf drivers, $short drivers not brought within $trim_spread ps"
+    puts "clock_trim: early pass $pass, $inserted delay buffers ahead of $trimmed leaf drivers, $short drivers not brought within $trim_spread ps"
     return $inserted
 }
