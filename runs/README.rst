@@ -243,3 +243,16 @@ macro's timing rest on its typical-only view and are estimates.
      - 0 markers after the first round's detailed route
      - the trim's late step and its 3 ps margin would have left the
        routed skew at about 51 ps; mended in 072a381
+   * - 23 the base from its first post-route round in run 21's build
+       folder, with the trim's late-step band and margin mended; stopped
+       by hand after the base's final stage
+     - 4591e17 (flow 072a381)
+     - base revision: post-route loop met, final stage; ECO revision and
+       both sign-offs not run
+     - base +3.6 (extracted)
+     - not measured
+     - base +3.0 at FF (extracted)
+     - 0
+     - 0 markers after the last round's detailed route
+     - 52.21% routed; ``core_clk`` skew 53.6 ps at SS (own check, over the
+       own 50 ps) and 34.3 at FF
