@@ -256,3 +256,15 @@ macro's timing rest on its typical-only view and are estimates.
      - 0 markers after the last round's detailed route
      - 52.21% routed; ``core_clk`` skew 53.6 ps at SS (own check, over the
        own 50 ps) and 34.3 at FF
+   * - 24 the base from its first post-route round in run 21's build
+       folder, with the trim's second early pass; base sign-off, ECO
+       revision stopped by hand after its first round
+     - 4591e17 (flow 2b52df8)
+     - base revision: ``SIGNOFF PASS``; ECO revision: first round only
+     - base +5.0 (sign-off)
+     - 0 (sign-off)
+     - base +1.6 at FF (sign-off)
+     - 0
+     - 0 (sign-off ``drc``, ``lvs``)
+     - 52.22% routed; ``core_clk`` skew 46.6 ps at SS and 34.6 at FF (own
+       check)
