@@ -349,8 +349,22 @@ SS. The repair therefore holds register and SRAM clock pins to 58 ps at SS
 pins to 85 ps, by the next size of the driver or, where there is none, a
 BUFx16f leaf buffer for its loads, and the ECO revision's rounds only list
 a slow clock driver. On run 17's base this made 18 changes and left no
-register clock pin over 58 ps at SS on estimated wires; it has not yet
-been routed.
+register clock pin over 58 ps at SS on estimated wires.
+
+A leaf buffer at the centre of its loads shortens no wire. In run 24's
+base one of them took the 22 loads of a repeater over lane 2's SRAM gates,
+spread over 81 um of half-perimeter, and its net routed at 130 ps, or
+110.9 ps once the buffer had its largest size. That is within the base's
+120 ps but over the ECO revision's 90 ps, on a tree that the ECO may not
+change. Loads spread over more than 40 um of half-perimeter (twice the box
+of the 40 registers behind an SRAM gate, which one buffer drives at 58 to
+65 ps) are therefore split in two along the longer side, each half with a
+leaf buffer of its own. A leaf buffer of the repair that is still over its
+limit at its largest size, which the loop's first round reads on the routed
+wires, keeps one half of its loads and gives the other half to a new leaf
+buffer on the same input net, so the tree keeps its depth. A net that the
+repair has made or split is not read again in the same round, because its
+routed parasitics no longer hold.
 
 Implementation
 --------------
