@@ -268,3 +268,16 @@ macro's timing rest on its typical-only view and are estimates.
      - 0 (sign-off ``drc``, ``lvs``)
      - 52.22% routed; ``core_clk`` skew 46.6 ps at SS and 34.6 at FF (own
        check)
+   * - 25 the ECO revision's second round on run 24's base, stopped in
+       its loop with the base's tree over the ECO's 90 ps; the base rebuilt
+       from its first post-route round with the slew repair's split
+     - 4591e17 (flow 3ec2cf9)
+     - base revision: post-route loop met, final stage; sign-off and ECO
+       revision not run
+     - base +2.8 (extracted)
+     - not measured
+     - base +2.9 at FF (extracted)
+     - 0
+     - 0 markers after the last round's detailed route
+     - 52.13% routed; ``core_clk`` skew 41.2 ps at SS and 33.1 at FF (own
+       check); no clock pin over 90 ps
