@@ -307,9 +307,9 @@ descriptor order. ``hdr<n>_valid`` rises within 16 ``core_clk`` cycles of the
 A missed event rises within 12 ``core_clk`` cycles of the ``rx<n>_clk`` edge
 that captures the window's last word. For a window that has already passed
 when the lane comes to the descriptor, it rises within 32 ``core_clk`` cycles
-of the later of the descriptor's transfer and the ``rx<n>_clk`` edge that
-captures the SerDes word holding the last bit of the previous burst's last
-data word.
+of the latest of the descriptor's transfer, the previous descriptor's header
+event and the ``rx<n>_clk`` edge that captures the SerDes word holding the last
+bit of the previous burst's last data word.
 
 Corrected-data stream
 ---------------------
