@@ -281,3 +281,14 @@ macro's timing rest on its typical-only view and are estimates.
      - 0 markers after the last round's detailed route
      - 52.13% routed; ``core_clk`` skew 41.2 ps at SS and 33.1 at FF (own
        check); no clock pin over 90 ps
+   * - 26 clean rebuild on a new machine; the base signed off
+     - 4591e17 (flow 3ec2cf9)
+     - base revision: full sign-off, recorded; ECO revision: two rounds, loop
+       not finished
+     - base +7.38 (sign-off)
+     - 0
+     - base +2.58 (sign-off)
+     - 0
+     - base 0, 0 of 140,766 nets open
+     - 52.29% routed, 4.93% hold buffers; ``core_clk`` skew 42.2 ps at SS
+       and 30.6 at FF (own check); no clock pin over 90 ps
