@@ -195,8 +195,15 @@ still over 90 ps at SS, lane 2's output ports, as in run 25::
     out2_status[1]                         90.0   94.8   -4.8 (VIOLATED)
     out2_eob                               90.0   93.1   -3.1 (VIOLATED)
 
-The ECO loop's first round started at 05:25 and was ended unfinished,
-with the other runs, when this record was landed.
+The ECO loop's first round (``5_5_eco_round1``, 1,279 s) added 6
+instances and rerouted 223 nets, and ended at setup +3.1 ps at SS and hold
++3.0 ps at FF, with the same three output pins at the same 93.1 to 95.5 ps:
+its design repair changed nothing on them. Run 25's record expected the
+loop to repair them, and it did not. Why the repair leaves these ports as
+they are was not looked into in this run, and until it is, the ECO
+revision's 90 ps transition limit stands unmet at these three ports. The
+loop's second round started at 05:47 and was ended unfinished, with the
+other runs, when this record was landed.
 
 Not run
 -------

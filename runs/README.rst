@@ -283,8 +283,8 @@ macro's timing rest on its typical-only view and are estimates.
        check); no clock pin over 90 ps
    * - 26 clean rebuild on a new machine; the base signed off
      - 4591e17 (flow 3ec2cf9)
-     - base revision: full sign-off, recorded; ECO revision: two rounds, loop
-       not finished
+     - base revision: full sign-off, recorded; ECO revision: two rounds and
+       a loop round, loop not finished
      - base +7.38 (sign-off)
      - 0
      - base +2.58 (sign-off)
