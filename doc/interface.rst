@@ -109,7 +109,9 @@ transferred before the reset is not taken. A configuration packet cut by the
 reset is discarded, and after the reset words are dropped until a word with
 ``cfg_in_first`` arrives. The pass-through bus has no reset and keeps running,
 so frames on it pass through a core reset intact. After release the lanes read
-only SerDes words that arrive after the release.
+only SerDes words that arrive after the release. Every counter reads 0 when the
+core leaves reset, and nothing that was in progress at the reset is counted
+after it.
 
 ``rx<n>_rst_n`` resets lane n alone. Its SerDes words are ignored from the
 assertion until the first ``core_clk`` cycle after the lane has left reset. A

@@ -162,7 +162,7 @@ class Case:
         self.drain = 0
         self.inner_wanted = 0
         self.merged_wanted = 0
-        self.core_reset = None
+        self.core_resets = []
         self.registers = {}
         self.link_width = 3
 
@@ -342,7 +342,7 @@ def emit(case, out_dir):
 
         out_lines = []
         hdr_lines = []
-        if case.core_reset is None:
+        if not case.core_resets:
             result = model_lane(plan, words, descriptors, plan.config, plan.changes, plan.resets, 0)
             check_search(plan, words, result, 0)
             check_windows(plan, words, result, 0, len(words))
@@ -350,26 +350,28 @@ def emit(case, out_dir):
             hdr_lines += header_records(result, 0, 0)
             final = result
         else:
-            # Phase 0 is judged as a prefix, phase 1 starts from reset values
-            cut, release, config_after, changes_after = case.core_reset
-            before = [d for d in descriptors if d.offer_word < cut]
-            after = [d for d in descriptors if d.offer_word >= cut]
-            early = model_lane(plan, words[:cut], before, plan.config,
-                               [c for c in plan.changes if c[0] < cut], [], 0, pending=True)
-            check_search(plan, words, early, 0)
-            check_windows(plan, words, early, 0, cut)
-            late = model_lane(plan, words, [model.Descriptor(max(d.offer_word, release), d.onu_id, d.start,
-                                                             d.codewords, d.last_length, d.seed) for d in after],
-                              config_after, changes_after[plan.lane], [], release)
-            check_search(plan, words, late, release)
-            check_windows(plan, words, late, release, len(words))
-            out_lines += output_records(early, 0) + output_records(late, 1)
-            hdr_lines += header_records(early, 0, 0) + header_records(late, 1, release)
-            final = late
+            # Judge every phase but the last as a prefix, and start each later one from reset values
+            starts = [(0, plan.config, plan.changes)]
+            starts += [(release, config, changes[plan.lane]) for _, release, config, changes in case.core_resets]
+            cuts = [cut for cut, _, _, _ in case.core_resets] + [len(words)]
+            if len(cuts) > 16:
+                raise RuntimeError(f"{case.name}: {len(cuts)} core-reset phases, the bench tells 16 apart")
+            for phase, ((base, config, changes), cut) in enumerate(zip(starts, cuts)):
+                last = phase == len(cuts) - 1
+                offered = 0 if phase == 0 else cuts[phase - 1]
+                chosen = [model.Descriptor(max(d.offer_word, base), d.onu_id, d.start, d.codewords, d.last_length,
+                                           d.seed) for d in descriptors if offered <= d.offer_word < cut]
+                result = model_lane(plan, words if last else words[:cut], chosen, config,
+                                    [c for c in changes if c[0] < cut], [], base, pending=not last)
+                check_search(plan, words, result, base)
+                check_windows(plan, words, result, base, cut)
+                out_lines += output_records(result, phase)
+                hdr_lines += header_records(result, phase, base)
+            final = result
 
         # The bench counts one discarded partial codeword for every abort marker
         aborts = sum(1 for line in out_lines if line.split("_")[5] == "6")
-        if aborts != final.counters["CODEWORDS_DROPPED"] and case.core_reset is None:
+        if aborts != final.counters["CODEWORDS_DROPPED"] and not case.core_resets:
             raise RuntimeError(f"{case.name} lane {plan.lane}: {aborts} abort markers but "
                                f"{final.counters['CODEWORDS_DROPPED']} partial codewords")
         total_codewords += final.counters["CODEWORDS"]
@@ -1020,20 +1022,12 @@ def run_core_reset(seed):
 
     # Held across the release: a stray data word, a descriptor for the still disabled lane 3
     case.send(0, 1, command(2, 0, 0x01), trigger=cut + 10)
-    after_config = LaneConfig(enable=False, bypass=False, pattern=0, threshold=0, tolerance=0)
     first = model.Descriptor(release, 99, 50, 1, 40, 3)
     case.lanes[3].add_descriptor(first, cut + 10, 1, cut + 10)
     case.block_link(cut - 4, release + 30)
 
     # Reconfigure lanes 0 to 3, lane 3 last
-    changes = {}
-    for plan in case.lanes:
-        case.configure(plan.lane, plan.config)
-        changes[plan.lane] = [(release + 60, dict(enable=True, pattern=plan.config.pattern,
-                                                  threshold=plan.config.threshold,
-                                                  tolerance=plan.config.tolerance))]
-    case.barrier()
-    case.core_reset = (cut, release, after_config, changes)
+    reconfigure(case, cut, release, 60)
 
     # Clean traffic after the reset
     for plan in case.lanes:
@@ -1044,24 +1038,81 @@ def run_core_reset(seed):
     return case
 
 
-def run_overload(seed, words):
+def run_overload(seed, words, storms=14, storm_words=160, cut_after=29, spacing=480):
     configs = lane_configs(tolerance=4)
     case = Case("overload", seed, configs)
     case.overload = True
     case.link_width = 1
     case.startup()
     rng = case.rng
+
+    # Cut storms of header-only bursts with core resets
+    # A storm leaves unchecked codewords queued behind decoded ones. They
+    # leave in batches, one every three cycles, whenever the solver frees the
+    # decoded codeword ahead of them, and one batch leaves about cut_after
+    # words after the storm ends. The trigger lane turns with every reset, so
+    # each reset falls about 0.8 core cycles later in its storm than the one
+    # before, and some of them cut a batch.
+    earliest = 0
+    first = max(plan.word for plan in case.lanes) + 24
+    for index in range(storms):
+        start = first + index * spacing
+        for plan in case.lanes:
+            plan.line.add_idle_words(start - plan.word)
+            while plan.word < start + storm_words:
+                placement = plan.burst(codewords=1, last_length=36, errors=[0], gap=0)
+                plan.offer(placement, lead=20, lo=earliest)
+        trigger = start + storm_words + cut_after + index // LANES
+        release = cut_and_read_back(case, index % LANES, trigger)
+        earliest = release + 140
+
+    # Overload from reset values
+    start = earliest + 60
     for plan in case.lanes:
+        plan.line.add_idle_words(start - plan.word)
         plan.line.add_idle(plan.lane * 7)
-        while plan.word < words + words // 2:
-            count = 1 if plan.word < words else rng.choice([1, 1, 2, 3])
+        while plan.word < start + words + words // 2:
+            count = 1 if plan.word < start + words else rng.choice([1, 1, 2, 3])
             length = rng.choice([36, 36, 40, 40, 44, 64])
             placement = plan.burst(codewords=count, last_length=length,
                                    errors=[rng.randint(0, 16) for _ in range(count)], gap=rng.randint(0, 8))
-            plan.offer(placement, lead=rng.randrange(12, 60))
+            plan.offer(placement, lead=rng.randrange(12, 60), lo=earliest)
         for address in range(0x15, 0x1A):
             case.counter_modes[(plan.lane, address)] = 1
     return case
+
+
+def cut_and_read_back(case, trigger_lane, trigger, hold=8):
+    """Core reset after the trigger word, every counter read back as 0, then the lanes set up again."""
+    cut = trigger + 1
+    release = cut + hold
+    case.resets.append((0, trigger_lane, trigger, hold, False))
+    case.block_link(cut - 4, release + 30)
+    for plan in case.lanes:
+        plan.line.add_idle_words(max(0, release + 4 - plan.word))
+
+    # Read the counters before the lanes are enabled
+    for lane in range(LANES):
+        for address in range(0x10, 0x1A):
+            case.read(lane, address, 0, trigger_lane=trigger_lane, trigger=release + 2)
+
+    # Restore the settings, which land within 130 words
+    reconfigure(case, cut, release, 130)
+    return release
+
+
+def reconfigure(case, cut, release, settle):
+    """Every lane's settings written again after a core reset, and taken by the model settle words after the
+    release."""
+    changes = {}
+    for plan in case.lanes:
+        case.configure(plan.lane, plan.config)
+        changes[plan.lane] = [(release + settle, dict(enable=True, pattern=plan.config.pattern,
+                                                      threshold=plan.config.threshold,
+                                                      tolerance=plan.config.tolerance))]
+    case.barrier()
+    after_config = LaneConfig(enable=False, bypass=False, pattern=0, threshold=0, tolerance=0)
+    case.core_resets.append((cut, release, after_config, changes))
 
 
 def run_drop_markers(seed, rounds, storm=400):
