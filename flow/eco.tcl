@@ -177,6 +177,43 @@ global_route -start_incremental
 # 209 ps after routing against 120. Unchanged nets keep the SPEF.
 est::set_parasitics_src placement
 
+# Buffer output ports over the slew limit next to their pins
+# An output flop placed away from its pin drives the port's 10 fF load over
+# the whole wire. repair_design judges such a net on a Steiner estimate that
+# stays under its target, so it leaves the routed net as it is (out2_sob,
+# out2_status[1] and out2_eob at 93 to 96 ps through every round of run 26).
+# A buffer placed at the pin carries the load, and the long wire then drives
+# only its input. BUFx4f drives 10 fF in about 38 ps at SS.
+set port_buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+set core [$block getCoreArea]
+set port_buffers {}
+foreach scene {slow fast} {
+    set channel [open $report_dir/${stage}_start_slew_$scene.rpt]
+    set lines [read $channel]
+    close $channel
+    set violators [regexp -all -inline -line {^(\S+)[ \t]+[-0-9.]+[ \t]+[-0-9.]+[ \t]+[-0-9.]+[ \t]+\(VIOLATED\)[ \t]*$} $lines]
+    if {[llength $violators] / 2 != [regexp -all -line {\(VIOLATED\)\s*$} $lines]} {
+        utl::error FLW 45 "eco: unread lines in $report_dir/${stage}_start_slew_$scene.rpt"
+    }
+    foreach {line name} $violators {
+        set port [get_ports -quiet $name]
+        if {![llength $port] || [get_property $port direction] ne "output" || $name in $port_buffers} {
+            continue
+        }
+        # Place it on the core's edge beside the pin, for legalization to settle
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set inset [ord::microns_to_dbu 1.0]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $inset)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $inset)}]
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        insert_buffer -net [get_nets $name] -buffer_cell $port_buffer_cell -location $location \
+            -buffer_name port_buffer -net_name port_net
+        puts "eco: $name is over the slew limit at [string map {slow SS fast FF} $scene], buffered at $location"
+        lappend port_buffers $name
+    }
+}
+puts "eco: [llength $port_buffers] output ports buffered"
+
 # Repair the routed clock tree, where the stage asks for it
 # The base revision's first round and the first round of its loop set
 # ECO_CLOCK_TRIM to 1; the second works on the first one's routed
