@@ -365,7 +365,10 @@ have the same RTL, pins, outline, SRAM placement and clock tree topology, and
 both are signed off at their own limits (run 13). The ECO revision is built
 by ``make eco-final`` from the base's final database in three post-route ECO
 rounds, and ``make handoff-eco`` writes its views into
-``build/flow_eco/handoff/``.
+``build/flow_eco/handoff/``. A round that finds an output port over the
+transition limit places a BUFx4f beside that pin to drive it, so an output
+of the ECO revision can have another driver than in the base, at the same
+pin.
 
 .. list-table::
    :header-rows: 1
