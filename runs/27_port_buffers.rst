@@ -1,5 +1,5 @@
-Run 27: output ports over the ECO's slew limit buffered at their pins
-=====================================================================
+Run 27: output ports buffered at their pins; both revisions signed off
+======================================================================
 
 ``make signoff`` at d35d0aa stopped in the ECO revision's post-route loop,
 as it did in run 26::
@@ -159,9 +159,7 @@ The second round (``5_4_eco``, 2,585 s to its detailed route's end, again
 routed twice after DRT-1231) buffered no port and ended at setup +6.5 ps
 at SS, hold +1.2 ps at FF and +7.6 ps at SS, with 15 pins over 90 ps at
 SS, all on data nets (the worst ``_131015_/B`` at 94.5 ps), and 61 router
-markers. The loop's first round started at 13:31 on it and buffered no
-port either. Up to there the ECO revision had added 1,442 instances and
-resized 228 (1.14% of the base's 146,472), and moved 56 (0.04%).
+markers.
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +189,107 @@ resized 228 (1.14% of the base's 146,472), and moved 56 (0.04%).
      - 216, 25, 8
      - 61
 
-Not run
--------
+   * - ``5_5_eco_round1``
+     - +8.6
+     - +2.5
+     - 0
+     - 97, 4, 3
+     - 0
 
-The base's sign-off command, hand-off views and equivalence did not run on
-this layout: the layout took 3 h 37 min, and the ECO revision's rounds had
-the machine after it. The ECO revision's loop was in its first round when
-this record was landed, and the stop ends it, so its loop, final stage and
-whole sign-off part (the sign-off command with the ``frozen`` check and
-equivalence against the base's netlist, its own targets, the four-state and
-scan shift simulations and the hand-off views) did not run. Whether the
-loop clears the 15 data pins and the 61 markers is not known from this run.
+The loop's first round (``5_5_eco_round1``) first ran at 13:31 and was
+ended by the stop of that session. The run went on in the next session, on
+a machine of the same kind, with the build folder as it was left. The
+checkout was then a3f19c2, which differs from de41f57's flow only in the
+testbench notes and the README, neither of them an input to a stage. Every
+stage's content stamp up to the loop was unchanged, so ``make
+build/flow_eco/6_final.odb`` began again at the loop's first round
+(14:58). That round's ``repair_design`` found 60 slew violations with its
+10 ps margin, inserted 83 buffers in 56 nets and resized 4 instances, and
+the round (1,240 s) ended met::
+
+    round stage               setup SS   hold FF   hold SS slew SS/FF   added  resized  moved  rerouted  markers  margin estimated
+                                  (ps)      (ps)      (ps)     (pins)                                               (ps)  setup SS
+    1     5_3_eco                 -1.1       0.5      10.1       18/0    1226      203     48      9154      448       2       2.7
+    2     5_4_eco                  6.5       1.2       7.6       15/0     216       25      8      1893       61       2       3.2
+    3     5_5_eco_round1           8.6       2.5       7.6        0/0      97        4      3       880        0       2       6.5
+    met after 5_5_eco_round1, 5_5_eco.odb is 5_5_eco_round1.odb
+
+The final stage took 215 s.
+
+.. image:: 27_eco_final.png
+   :width: 640
+
+Sign-off
+--------
+
+In that session ``make signoff-base SIGNOFF_ARGS=--record`` ran on the
+base's final database (its sign-off command 3,171 s, on five cores beside
+the ECO loop), and ``make signoff-eco SIGNOFF_ARGS=--record`` on the ECO
+revision's once its final stage had ended. Both parts passed every step::
+
+    [base] SIGNOFF PASS bettong_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    [eco]  SIGNOFF PASS bettong_fec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - Setup slack, SS
+     - +3.64 ps (``u_lane0.cfg_enable_reg`` to
+       ``u_lane0.pay_data[7]_reg/D``)
+     - +8.59 ps (``core_rst_reg`` to ``u_desc.g_lane[3].entry[157]_reg/D``)
+   * - Hold slack, FF
+     - +2.74 ps (``u_lane1.u_slots.slots_full_reg`` to
+       ``u_lane1.ev_dropped_reg/SI``), 5 ps uncertainty
+     - +2.49 ps (``u_lane2.u_corrector.hold_ring[12][4]_reg`` to
+       ``g_evaluate[0].lambda_term[36]_reg/D``), 10 ps uncertainty
+   * - Worst transition, SS
+     - 109.6 ps on the output ``out2_eob``, limit 120 ps
+     - 88.3 ps on ``_114069_/A1``, limit 90 ps
+   * - Clock slew, TT
+     - 51.0 ps, limit 60 ps
+     - 51.3 ps, limit 60 ps
+   * - Port-register skew, ``core_clk``
+     - 15.3 ps at SS, 12.7 at TT, 12.3 at FF, limit 50 ps
+     - 14.9 ps at SS, 11.8 at TT, 10.7 at FF
+   * - IR drop, static (estimate)
+     - VDD 0.33%, VSS 0.33%
+     - VDD 0.33%, VSS 0.33%
+   * - Power, sustained workload (estimate)
+     - 48.91 mW at TT
+     - 48.98 mW at TT
+   * - DRC, LVS
+     - 0 violations, 0 of 140,052 nets open
+     - 0 violations, 0 of 141,591 nets open
+   * - Frozen pins, pin order, outline, logic, clock tree
+     - 
+     - 0 changes each (``frozen``)
+   * - Instances added or resized, moved (own check against the base)
+     - 
+     - 1,539 added and 231 resized, 1,770 in all (1.21% of 146,472), 59
+       moved (0.04%), 16 SRAMs in place
+   * - ``core_clk`` skew, insertion mean (own check)
+     - 41.1 ps at SS, 33.1 at FF; 447.2 ps at SS, 261.2 at FF
+     - 41.7 ps at SS, 34.0 at FF; 447.0 ps at SS, 261.0 at FF
+   * - Utilization, hold buffers, SLVT (own checks)
+     - 52.13%, 4.81%, 0.45%
+     - 52.41%, 5.01%, 0.46%
+
+In both revisions equivalence against the synthesised netlist proved every
+register (19,417 next states, 611 outputs, 2,304 macro inputs). Against the
+RTL, 19,442 of 19,538 next states were proved, and the 96 left (bits of the
+delimiter search's hit registers) showed no difference in 64 random runs of
+20,000 cycles. The ECO revision's sign-off reads the base's synthesised
+netlist and freezes against the base's final database. The rows of
+``runs/signoff.csv`` for both revisions are this run's.
+
+Each part's other steps passed: the four-state simulation, the own checks
+on the final database, the scan shift simulation of the routed netlist on
+all 16 chains (1,826 shift cycles), and the hand-off views with every
+read-back. The ECO revision's part also ran its own targets against the
+base and the base's margins under the ECO constraints: at FF 147 endpoints
+of the base miss the ECO revision's 10 ps hold uncertainty (the worst
+``u_lane1.ev_dropped_reg/SI`` at -2.3 ps), and 269 pins are over 90 ps at
+SS, all of which the ECO revision mends.

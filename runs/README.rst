@@ -293,14 +293,15 @@ macro's timing rest on its typical-only view and are estimates.
      - 52.29% routed, 4.93% hold buffers; ``core_clk`` skew 42.2 ps at SS
        and 30.6 at FF (own check); no clock pin over 90 ps
    * - 27 clean rebuild on another machine kind; output ports over the
-       ECO's slew limit buffered at their pins
+       ECO's slew limit buffered at their pins; both revisions signed off
      - 4591e17 (flow de41f57)
-     - base revision: final stage, own checks and scan shift simulation;
-       ECO revision: two rounds, no port over 90 ps; loop not finished
-     - base +3.6 (extracted)
-     - not measured
-     - base +2.7 at FF (extracted)
+     - both revisions: full sign-off at a3f19c2, recorded, with own checks,
+       scan shift simulations and hand-off views; the ECO revision met
+       after its loop's first round
+     - base +3.64, ECO revision +8.59 (sign-off)
      - 0
-     - base 0 markers after the last round's detailed route
-     - 52.13% routed, 4.81% hold buffers; ``core_clk`` skew 41.1 ps at SS
-       and 33.1 at FF (own check)
+     - base +2.74, ECO revision +2.49 at FF (sign-off)
+     - 0
+     - 0; 0 of 140,052 and 141,591 nets open
+     - base 52.13%, ECO revision 52.41% routed; ECO 1.21% added or
+       resized, 0.04% moved (own checks)
