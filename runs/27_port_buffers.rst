@@ -293,3 +293,8 @@ base and the base's margins under the ECO constraints: at FF 147 endpoints
 of the base miss the ECO revision's 10 ps hold uncertainty (the worst
 ``u_lane1.ev_dropped_reg/SI`` at -2.3 ps), and 269 pins are over 90 ps at
 SS, all of which the ECO revision mends.
+
+Then ``make signoff SIGNOFF_ARGS=--record`` ran once more in the same
+folder, at a3f19c2. It rebuilt no stage, ran the two sign-off parts side by
+side in about 1 h 30 min, and ended with ``signoff: both revisions passed``,
+with the same two verdicts and the same rows of ``runs/signoff.csv``.
